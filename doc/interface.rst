@@ -185,7 +185,7 @@ starts and nowhere else.
    * - rc_set_start while no set is in progress and no data pair is free
      - the new set is dropped and SETS_DROP_FULL counts; input is ignored until the next rc_set_start
    * - rc_set_start inside a set
-     - the set in progress is dropped and SETS_DROP_MARKER counts; this symbol starts a new set as above, in a pair other than the one being dropped
+     - the set in progress is dropped and SETS_DROP_MARKER counts; this symbol starts a new set as above, and the dropped set's pair counts as free for it
    * - rc_row_start on a symbol that is not the first of a row
      - the set in progress is dropped and SETS_DROP_MARKER counts; input is ignored until the next rc_set_start
    * - first symbol of rows 1 to 31 without rc_row_start
@@ -365,7 +365,7 @@ Where requests meet
    * - a STATUS read while a pair changes state
      - the order is free: the read returns the state before or after the change
    * - a set marker inside a set while no other pair is free
-     - the set in progress is dropped and so is the new set: SETS_DROP_MARKER and SETS_DROP_FULL both count
+     - the set in progress is dropped (SETS_DROP_MARKER counts) and the new set starts in its pair
    * - a counter read while events keep coming
      - the read returns the count up to its own core cycle; later events count from 0
    * - a pair freed in the cycle a set marker is registered
@@ -380,13 +380,12 @@ edge of its clock after the pin rises. The first symbol or request the block tak
 sampled at the third rising edge.
 
 A core reset alone discards every row and set in flight, holds m_axis_tvalid low and
-ignores the rc inputs. The registers return to their reset values. The register port gives
-no acknowledge for an access while the core is in reset. An acknowledge that the core gave just
-before its reset can still reach csr_ack up to four reg_clk cycles after core_rst_n falls,
-because it is already in the synchronizer; that access was done before the reset. A request
-that the core had not yet acknowledged when its reset came is carried out after the reset
-ends, on the reset state, and acknowledged once. A symbol with rc_set_start in the first cycle after the reset ends
-starts a set.
+ignores the rc inputs. The registers return to their reset values. The core serves no
+register access while it is in reset. An access that the core acknowledged before its reset
+took effect then and is never repeated, and its csr_ack arrives as usual, during the reset or
+after it. A request that the core had not yet acknowledged when its reset came is carried out
+after the reset ends, on the reset state, and acknowledged once. A symbol with rc_set_start in
+the first cycle after the reset ends starts a set.
 
 A register-port reset alone returns the reg side to idle and drops csr_ack. The core
 completes any access in flight, and its effect stands. The first request after the reset is

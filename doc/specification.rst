@@ -426,8 +426,10 @@ rc_frontend counts symbols (0 to 239) and rows (0 to 31) and checks the markers 
 counts rather than trusting them. Every accepted row is exactly 240 symbols and every accepted set
 exactly 32 rows. A row marker at any other count, a missing row marker, or a set marker inside a
 set drops the set in progress at once. Its row slots are marked discarded, its decoding and
-draining stop, its data pair becomes free and the drop is counted. Input is then ignored until the
-next set marker, and sets that were already complete are not touched. Rows of the dropped set that
+draining stop, its data pair becomes free and the drop is counted. A set marker that drops a set
+starts the next set with that same symbol, and the dropped set's pair counts as free for it, so a
+damaged set never costs the one after it. After any other drop, input is ignored until the next set
+marker. Sets that were already complete are not touched. Rows of the dropped set that
 were decided before the drop have already counted. The outcome of each marker case is tabulated in
 *Whydah-ECC interface*.
 
@@ -444,11 +446,11 @@ registers. All control and status registers live in the core domain.
 
 A core reset alone returns the core to its reset state. Every row and set in flight is discarded,
 every pair becomes free, m_axis_tvalid is held low and the rc inputs are ignored until the reset
-ends. The register port gives no acknowledge while the core is in reset. The reg side owns the
-request to the core, so a request whose acknowledge it has not yet seen stays raised, is carried
-out once after the reset on the reset state, and is acknowledged once. An acknowledge already in
-the synchronizer when the reset comes can still reach csr_ack, for an access done before the
-reset. The core's read-data register has no reset, so a core reset cannot clear data on its way to
+ends. The register port serves no request while the core is in reset. The reg side owns the
+request to the core, so a request that the core has not served stays raised, is carried out once
+after the reset on the reset state, and is acknowledged once. The core's request synchronizer and
+its acknowledge flop have no reset, so an access that the core served before the reset is never
+repeated. It took effect before the reset, and its csr_ack can still arrive during or after it. The core's read-data register has no reset, so a core reset cannot clear data on its way to
 the reg side.
 
 The reg side's held request (write, address and write data) has no reset either. A reg reset that
