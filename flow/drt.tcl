@@ -9,8 +9,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_options [list -output_drc $reports_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
+# Diodes for what the router left, the SRAM input nets freed from dont_touch meanwhile
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isDoNotTouch] } {
+    lappend held_nets $net
+  }
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
   detailed_route {*}$route_options
 }
 check_antennas -report_file $reports_dir/route_antennas.rpt

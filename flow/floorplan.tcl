@@ -60,9 +60,11 @@ foreach inst [$block getInsts] {
 puts "Scan flops: $scan_count"
 
 # SRAM hold delays
-# Every SRAM input net driven by logic gets one sg13g2_dlygate4sd3_1 beside each macro it reaches.
-# Clock pins and tied pins are left alone. The net from each delay to its SRAM pins is marked
-# do-not-touch, so that repair can neither remove the delay nor buffer past it.
+# Every SRAM input net driven by logic gets one sg13g2_dlygate4sd3_1 for each group of up to four
+# of its pins on a macro, taken in order along the pin edge. Clock pins and tied pins are left
+# alone. The net from each delay to its SRAM pins is marked do-not-touch, so that repair can
+# neither remove the delay nor buffer past it. A reliability nibble reaches 16 pins across the
+# whole width of its macro, too far and too many for one delay cell.
 set hold_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -85,15 +87,20 @@ foreach inst [$block getInsts] {
       }
     }
     if {!$tied} {
-      dict lappend loads [$net getName] [$inst getName]/[$mterm getName]
+      set pin_x [[$mterm getBBox] xMin]
+      dict lappend loads [$net getName] [list $pin_x [$inst getName]/[$mterm getName]]
     }
   }
-  dict for {net pins} $loads {
-    set name hold_[regsub -all {[^A-Za-z0-9]+} [lindex [split [lindex $pins 0] /] end] _]
-    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pins] \
-      -buffer_name $name -net_name ${name}_net]
-    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setDoNotTouch 1
-    incr hold_count
+  dict for {net entries} $loads {
+    set entries [lsort -integer -index 0 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first 4} {
+      set pins [lmap entry [lrange $entries $first [expr {$first + 3}]] { lindex $entry 1 }]
+      set name hold_[regsub -all {[^A-Za-z0-9]+} [lindex [split [lindex $pins 0] /] end] _]
+      set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pins] \
+        -buffer_name $name -net_name ${name}_net]
+      [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setDoNotTouch 1
+      incr hold_count
+    }
   }
 }
 puts "SRAM hold delay cells: $hold_count"

@@ -5,7 +5,7 @@ load_stage 3_pdn
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
-# Read registers beside their SRAMs
+# Read registers and hold delays beside their SRAMs
 # A 512x64 read takes 6.4 to 6.6 ns at the slow corner, which leaves little for the wire to the
 # read register. Each register is set in the first two rows beyond the halo, under the DOUT pin
 # it takes, and held there while the rest is placed.
@@ -35,11 +35,10 @@ proc row_at {x y} {
   return ""
 }
 
-set read_registers {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
+# Cells in rows beside a macro's pin edge, each under the pin it serves, in rows from row_index on.
+# Returns the next free row.
+proc place_beside {macro entries row_index} {
+  global site_width row_height macro_halo core_y
   set box [$macro getBBox]
   if {[$macro getOrient] eq "MX"} {
     set first_y [expr {$core_y + ceil(([um [$box yMax]] + $macro_halo - $core_y) / $row_height) * $row_height}]
@@ -48,25 +47,10 @@ foreach macro [$block getInsts] {
     set first_y [expr {$core_y + floor(([um [$box yMin]] - $macro_halo - $core_y) / $row_height - 1) * $row_height}]
     set step [expr {-$row_height}]
   }
-
-  set taken {}
-  foreach iterm [$macro getITerms] {
-    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-        lappend taken [list [um $pin_x] [$load getInst]]
-      }
-    }
-  }
-
-  set row_index 0
   set cursor [um [$box xMin]]
-  foreach entry [lsort -real -index 0 $taken] {
-    lassign $entry pin_x flop
-    set width [um [[$flop getMaster] getWidth]]
+  foreach entry [lsort -real -index 0 $entries] {
+    lassign $entry pin_x cell
+    set width [um [[$cell getMaster] getWidth]]
     set x [expr {max($cursor, round(($pin_x - $width / 2) / $site_width) * $site_width)}]
     if {$x + $width > [um [$box xMax]] + 20} {
       incr row_index
@@ -76,23 +60,81 @@ foreach macro [$block getInsts] {
     set y [expr {$first_y + $row_index * $step}]
     set row [row_at $x $y]
     if {$row eq ""} {
-      error "no row at ($x $y) for the read register [$flop getName]"
+      error "no row at ($x $y) for [$cell getName]"
     }
-    $flop setOrient [$row getOrient]
-    $flop setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-    $flop setPlacementStatus FIRM
-    lappend read_registers $flop
+    $cell setOrient [$row getOrient]
+    $cell setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $cell setPlacementStatus FIRM
     set cursor [expr {$x + $width}]
   }
+  return [expr {$row_index + 1}]
 }
-puts "Read registers placed beside their SRAMs: [llength $read_registers]"
+
+# The SRAM hold delays follow in the next rows, each under the first pin it drives. Their nets
+# to the SRAM pins are do-not-touch, so a delay left where the placer puts it can end up hundreds
+# of microns from its pins on a wire that no repair may buffer.
+set beside {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set registers {}
+  set delays [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[string match *DOUT* [[$iterm getMTerm] getName]]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+          lappend registers [list [um $pin_x] [$load getInst]]
+        }
+      }
+    } elseif {[$iterm isInputSignal] && [$net isDoNotTouch]} {
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {[$driver isOutputSignal] && ![dict exists $delays [$cell getName]]} {
+          dict set delays [$cell getName] [list [um $pin_x] $cell]
+        }
+      }
+    }
+  }
+  set next_row [place_beside $macro $registers 0]
+  place_beside $macro [dict values $delays] $next_row
+  foreach entry [concat $registers [dict values $delays]] {
+    lappend beside [lindex $entry 1]
+  }
+}
+puts "Read registers and SRAM hold delays placed beside their SRAMs: [llength $beside]"
+
+# Channels of the data rows
+# No vertical layer crosses a macro, so every vertical wire between band N and the bands below
+# runs in the four channels beside the data macros. Cells placed there took their tracks, and
+# global route sent a clock leaf 1.8 mm round a macro row. The channels carry wires only.
+set data_boxes {}
+foreach name {u_data0 u_data1 u_data2 u_data3 u_data4 u_data5} {
+  lappend data_boxes [[$block findInst $name/u_macro] getBBox]
+}
+set channel_bottom [tcl::mathfunc::min {*}[lmap box $data_boxes { $box yMin }]]
+set channel_top [tcl::mathfunc::max {*}[lmap box $data_boxes { $box yMax }]]
+set edges [list [[$block getCoreArea] xMin]]
+foreach box [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} [lrange $data_boxes 0 2]] {
+  lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [[$block getCoreArea] xMax]
+foreach {west east} $edges {
+  odb::dbBlockage_create $block $west $channel_bottom $east $channel_top
+}
+puts "Channel blockages: [expr {[llength $edges] / 2}]"
 
 # Placement
 # The cells take a fifth of the free core, so a target density of 0.55 keeps each unit compact
 # without crowding the bands.
 global_placement -density 0.55 -routability_driven -pad_left 1 -pad_right 1
-foreach flop $read_registers {
-  $flop setPlacementStatus PLACED
+foreach cell $beside {
+  $cell setPlacementStatus PLACED
 }
 
 source flow/scan_stitch.tcl

@@ -47,21 +47,38 @@ if { $overflow > 0 } {
   error "global route left $overflow overflow, see $reports_dir/congestion.png"
 }
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics, in two rounds. Legalizing and rerouting the first round's
+# buffers lengthened other wires and left setup and slew misses of up to 0.3 ns.
 estimate_parasitics -global_routing
 report_slack "grt before repair"
-repair_design
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+report_checks -path_delay min_max -fields {slew cap fanout} -digits 3
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design
+  repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
 
-# The repair buffers are routed incrementally. A few edges left over there go to the detailed router.
-file delete $reports_dir/congestion.rpt
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion.rpt
+  # The repair buffers are routed incrementally. A few edges left over there go to the detailed router.
+  file delete $reports_dir/congestion.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion.rpt
+  estimate_parasitics -global_routing
+  report_slack "grt repair round $round"
+}
 report_overflow $reports_dir/congestion.rpt
 
-# Antennas, SRAM inputs included: their LEF gives gate areas
+# Antennas, SRAM inputs included: their LEF gives gate areas. The nets into the SRAMs are held
+# dont_touch against the resizer, which would also refuse their diodes, so they are freed meanwhile.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isDoNotTouch] } {
+    lappend held_nets $net
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 check_placement -verbose
 check_antennas -report_file $reports_dir/grt_antennas.rpt
 
