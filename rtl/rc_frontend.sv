@@ -1,8 +1,8 @@
 // Read-channel front end: the rc inputs are registered first, then each symbol is checked against
 // the symbol and row counters of the set in progress, so that only sets of exactly 32 rows of 240
 // symbols are passed on. A marker error drops the set in progress at once. A set marker, even one
-// that drops a set, starts a new set on the lowest free data pair, and after any other error the
-// input is ignored until the next set marker.
+// that drops a set, starts a new set on the lowest free data pair, where the pair of a set that it
+// drops counts as free. After any other error the input is ignored until the next set marker.
 module rc_frontend (
   input  logic       clk,
   input  logic       rst_n,
@@ -67,15 +67,15 @@ module rc_frontend (
   logic [4:0] row_q;
   logic [1:0] pair_q;
 
-  // The pair of the set in progress is never free for a new set, even when the new set's marker
-  // drops it, and set_bank may still show a pair taken in the previous cycle as free.
+  // A set marker always drops the set in progress, so that set's pair is free for the new set.
+  // set_bank may still show the pair as filling, or as free when it was taken in the cycle before.
   logic [2:0] free_for_new;
   logic [1:0] new_pair;
 
   always_comb begin
     free_for_new = pair_free;
     if (in_set_q) begin
-      free_for_new[pair_q] = 1'b0;
+      free_for_new[pair_q] = 1'b1;
     end
     if (free_for_new[0]) begin
       new_pair = 2'd0;

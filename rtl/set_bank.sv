@@ -171,6 +171,18 @@ module set_bank (
     end
   end
 
+  // A set marker that drops the set in progress can start the next set in the same pair, in the
+  // cycle of the drop, and the pair then stays filling. Writes of the dropped set already past
+  // row_drain's kill land up to two cycles after the drop. The new set drains its first row at
+  // least 480 cycles later and rewrites every word, nibble and syndrome before its column pass.
+  logic [PAIRS-1:0] start_hit;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      start_hit[p] = set_start & (start_pair == 2'(p));
+    end
+  end
+
   // Pair states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,13 +194,15 @@ module set_bank (
       for (int p = 0; p < PAIRS; p++) begin
         case (state_q[p])
           PAIR_FREE: begin
-            if (set_start & (start_pair == 2'(p))) begin
+            if (start_hit[p]) begin
               state_q[p] <= PAIR_FILLING;
             end
           end
           PAIR_FILLING: begin
             if (set_drop & (drop_pair == 2'(p))) begin
-              state_q[p] <= PAIR_FREE;
+              if (!start_hit[p]) begin
+                state_q[p] <= PAIR_FREE;
+              end
             end else if (col_candidate[p] & col_go) begin
               state_q[p] <= PAIR_CORRECTING;
             end else if (col_candidate[p]) begin
@@ -231,7 +245,7 @@ module set_bank (
         end
       end
 
-      assert (!set_start || is_free[start_pair]);
+      assert (!set_start || is_free[start_pair] || (set_drop && (drop_pair == start_pair)));
       assert (!set_drained || is_filling[drain_data_pair]);
       assert (!decision_valid || is_filling[decision_pair]);
       assert (!drain_data_en || is_filling[drain_data_pair]);
