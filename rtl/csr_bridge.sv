@@ -110,9 +110,7 @@ module csr_bridge (
     end
   end
 
-  // The read data is taken one cycle after the request falls. A core reset just after its
-  // acknowledge can make the core repeat the access on the reset state, and any such repeat has
-  // loaded core_rdata_q within the three core cycles the core needs to see the request low.
+  // Read data, one cycle after the request falls
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       csr_rdata_q <= '0;
@@ -142,21 +140,23 @@ module csr_bridge (
   end
 
   // Core side handshake
+  // The request synchronizer and ack_q have no reset, so that an access served before a core reset
+  // still shows as served after it and is never repeated. No access is served during the reset,
+  // but ack_q still falls with the request. At power-up ack_q settles on the third core_clk edge
+  // after the reg reset has cleared req_level_q.
   sync_2ff u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req_level_q),
     .q     (req_sync)
   );
 
-  assign access = req_sync & !ack_q;
+  assign access = req_sync & !ack_q & rst_n;
   assign write_access = access & req_write_q;
   assign read_access = access & !req_write_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_q <= 1'b0;
-    end else if (access) begin
+  always_ff @(posedge clk) begin
+    if (access) begin
       ack_q <= 1'b1;
     end else if (!req_sync) begin
       ack_q <= 1'b0;
