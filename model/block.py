@@ -75,8 +75,8 @@ class BlockModel:
 
     A stream is a list of (set_start, row_start, rel, second, hard) tuples, one per symbol with
     rc_valid = 1. Each rc_set_start symbol takes the next set index, and the indices in drop_full are
-    treated as set markers that found no free pair, also after a marker drop in the same symbol.
-    A core reset is modelled by starting a new model.
+    set markers that found no pair free. A set marker that drops the set in progress takes that set's
+    pair, so drop_full never applies to it. A core reset is modelled by starting a new model.
     counters holds the rows known to be decided. A marker drop can hit the last complete row of the
     set while it is still being decoded, so counters_max also includes that row.
     """
@@ -163,7 +163,7 @@ class BlockModel:
                 self.set_count += 1
                 if self.receiving:
                     self._drop_marker()
-                if index in drop_full:
+                elif index in drop_full:
                     self._count("SETS_DROP_FULL")
                     continue
                 self._start_set(symbol)

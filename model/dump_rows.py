@@ -82,7 +82,7 @@ def dump_rows(folder, rows, kind, rng, correct_en):
         for candidate in result.candidates:
             patterns += candidate.syndromes
             patterns += candidate.locator_normalised
-            patterns += [candidate.degree, candidate.root_count, candidate.metric or 0, int(candidate.valid)]
+            patterns += [candidate.length, candidate.root_count, candidate.metric or 0, int(candidate.valid)]
 
     write_lines(folder / "row_input.hex", inputs, 5)
     write_lines(folder / "row_lrp.hex", lrps, 2)

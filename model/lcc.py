@@ -23,7 +23,7 @@ class PatternResult:
     flips: list
     syndromes: list
     locator: list
-    degree: int
+    length: int
     roots: list
     valid: bool
     metric: object
@@ -81,14 +81,15 @@ def decode_row(hard, second, rel, correct_en=True):
             syndrome_list = [s ^ gf.mul(delta, gf.power(x, j + 1)) for j, s in enumerate(syndrome_list)]
         previous = pattern
 
-        locator_poly, degree = rs.ibm(syndrome_list, ROW_T + 1)
+        # L from the solver, not the locator degree, which can be lower (S3 = 1 alone gives Lambda = 1, L = 3)
+        locator_poly, length = rs.ibm(syndrome_list, ROW_T + 1)
         roots = chien_roots(locator_poly)
         flips = flipped_positions(pattern, lrp)
-        valid = degree <= ROW_T and len(roots) == degree
+        valid = length <= ROW_T and len(roots) == length
         metric = None
         if valid:
             metric = sum(rel[i] for i in set(flips) | set(roots))
-        candidates[pattern] = PatternResult(pattern, flips, list(syndrome_list), locator_poly, degree,
+        candidates[pattern] = PatternResult(pattern, flips, list(syndrome_list), locator_poly, length,
                                             roots, valid, metric)
 
     valid = [c for c in candidates if c.valid]

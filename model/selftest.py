@@ -140,6 +140,38 @@ def row_fails():
         assert result.symbols == hard
 
 
+def locator_degree(locator_poly):
+    return max(i for i, c in enumerate(locator_poly) if c)
+
+
+@test
+def row_length_rule():
+    rng = random.Random(16)
+    for _ in range(3):
+        hard, second, rel, _ = testrows.length_rule_row(rng)
+        assert rs.syndromes(hard, 12) == [0, 0, 1] + [0] * 9
+        result = lcc.decode_row(hard, second, rel)
+        first = result.candidates[0]
+        assert first.length == 3 and first.root_count == 0 and rs.normalise(first.locator) == [1] + [0] * 6
+        assert result.failed and result.symbols == hard and not result.corrected
+
+        # Taking the locator's degree for L would pass pattern 0 with no flip and no correction
+        assert all(locator_degree(c.locator) == c.root_count != c.length for c in result.candidates)
+
+
+@test
+def column_length_rule():
+    rng = random.Random(17)
+    for _ in range(3):
+        symbols, row_failed, rel, _ = testrows.length_rule_column(rng)
+        result = column.decode_column(symbols, row_failed, rel)
+        assert result.syndromes == [0, 0, 1, 0, 0, 0]
+        assert result.error_length == 3 and result.roots == [] and 2 * result.error_length <= 6
+        assert result.failed and not result.corrected and result.symbols == symbols
+        error_locator, _ = rs.ibm(result.syndromes, 7)
+        assert locator_degree(error_locator) == 0
+
+
 @test
 def row_correct_disabled():
     rng = random.Random(7)
@@ -321,11 +353,14 @@ def marker_rules():
     assert low["SETS_OUT"] == 5 and low["SETS_DROP_MARKER"] == 4 and low["SETS_DROP_FULL"] == 1
     assert low["ROWS_CORRECTED"] == 1 and high["ROWS_CORRECTED"] == 2
 
+    # A set marker that drops a set takes its pair, even with no other pair free
     for name in block.COUNTER_NAMES:
         model.read(name)
-    assert model.run(clean[0][:10] + clean[1][:20] + clean[3], drop_full={model.set_count + 1}) == expected[3:4]
+    first = model.set_count
+    stream = clean[0][:3000] + clean[1] + clean[2][:10] + clean[3][:20] + clean[0][:7679] + clean[3]
+    assert model.run(stream, drop_full={first + 1, first + 2, first + 4, first + 5}) == expected[1:2] + expected[3:4]
     low = model.counter_values()
-    assert low["SETS_DROP_MARKER"] == 1 and low["SETS_DROP_FULL"] == 1 and low["SETS_OUT"] == 1
+    assert low["SETS_DROP_MARKER"] == 3 and low["SETS_DROP_FULL"] == 1 and low["SETS_OUT"] == 2
 
 
 @test

@@ -2,6 +2,7 @@
 
 from . import block
 from . import column
+from . import gf
 from . import lcc
 from . import rs
 
@@ -86,6 +87,61 @@ def failing_row(rng, nerrors=10, attempts=50):
         if lcc.decode_row(hard, second, rel).failed:
             return hard, second, rel, codeword
     raise RuntimeError("no failing row found")
+
+
+def solve_errors(locators, target):
+    """Error values e_k at the given locators X_k with sum over k of e_k X_k^j = target[j-1], j = 1 .. m."""
+    size = len(locators)
+    assert len(target) == size
+    rows = [[gf.power(x, j + 1) for x in locators] + [target[j]] for j in range(size)]
+    for pivot in range(size):
+        chosen = next(r for r in range(pivot, size) if rows[r][pivot])
+        rows[pivot], rows[chosen] = rows[chosen], rows[pivot]
+        scale = gf.inv(rows[pivot][pivot])
+        rows[pivot] = [gf.mul(scale, value) for value in rows[pivot]]
+        for r in range(size):
+            factor = rows[r][pivot]
+            if r != pivot and factor:
+                rows[r] = [value ^ gf.mul(factor, lead) for value, lead in zip(rows[r], rows[pivot])]
+    return [rows[k][size] for k in range(size)]
+
+
+def parity_errors(target, n, nroots):
+    """Errors {index: value} over the nroots parity symbols of a length-n word that give the target syndromes."""
+    positions = range(n - nroots, n)
+    values = solve_errors([rs.locator(n, index) for index in positions], target)
+    return {index: value for index, value in zip(positions, values) if value}
+
+
+def length_rule_row(rng, attempts=50):
+    """Codeword plus an error over its 12 parity symbols with S3 = 1 and every other syndrome 0.
+
+    The solver gives Lambda = 1 with L = 3 for the hard decision, so that pattern has no roots and
+    fails only because its root count differs from L. Returns hard, second, rel, codeword; the LRPs
+    are drawn so that every pattern fails and the row is flagged.
+    """
+    target = [0] * ROW_ROOTS
+    target[2] = 1
+    errors = parity_errors(target, lcc.ROW_LENGTH, ROW_ROOTS)
+    for _ in range(attempts):
+        codeword = random_codeword(rng)
+        hard, second, rel = make_row(rng, codeword, errors, background_rel(rng))
+        for index in rng.sample(range(lcc.ROW_LENGTH), lcc.LRP_COUNT):
+            rel[index] = rng.randint(0, 2)
+        if lcc.decode_row(hard, second, rel).failed:
+            return hard, second, rel, codeword
+    raise RuntimeError("no length-rule row found")
+
+
+def length_rule_column(rng):
+    """Column codeword plus errors over its six parity rows with syndromes (0, 0, 1, 0, 0, 0) and no flag."""
+    target = [0, 0, 1, 0, 0, 0]
+    codeword = rs.encode([rng.randrange(256) for _ in range(column.DATA_ROWS)], column.COLUMN_ROOTS)
+    symbols = list(codeword)
+    for r, value in parity_errors(target, column.SET_ROWS, column.COLUMN_ROOTS).items():
+        symbols[r] ^= value
+    rel = [rng.randint(2, 15) for _ in range(column.SET_ROWS)]
+    return symbols, [False] * column.SET_ROWS, rel, codeword
 
 
 def minimum_weight_codeword(rng, support):
