@@ -76,7 +76,8 @@
       "+test=last_set",
       "+test=csr",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=early_marker"
     ]
   },
   "spec": "doc/specification.rst",

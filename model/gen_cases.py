@@ -932,6 +932,48 @@ def core_reset_run():
     return case
 
 
+def early_marker_run():
+    """Set markers inside a set while the other two pairs hold the sets before it, at one symbol a cycle.
+
+    A set is cut after 3,000 symbols by a complete set, and later a set that lost one symbol of its
+    last row is cut by the next set's marker one symbol early. m_axis_tready is held low while the
+    oldest set waits to drain and is high from 700 symbols before each cut, so at the marker one set
+    drains, one is correcting or corrected and the cut set is filling. The marked set must take the
+    cut set's pair and leave intact, and no beat of the cut set may leave.
+    """
+    case = Case("early_marker", 110)
+    rng = case.rng
+    lead = 700
+
+    def cut_by_next(cut_stream, states):
+        case.send(cut_stream[:-lead])
+        case.tready(READY_HIGH)
+        case.send(cut_stream[-lead:-200])
+        case.status(states, 1)
+        case.send(cut_stream[-200:])
+        stream = typical_set(rng).stream()
+        case.send(stream[:LENGTH])
+        counters = case.model.counter_values()
+        assert counters["SETS_DROP_MARKER"] == 1 and counters["SETS_DROP_FULL"] == 0
+        case.read_counter("SETS_DROP_MARKER")
+        case.read_counter("SETS_DROP_FULL")
+        case.send(stream[LENGTH:])
+
+    # Cut after 3,000 symbols
+    case.send(typical_set(rng).stream())
+    case.tready(READY_LOW)
+    case.send(typical_set(rng).stream())
+    cut_by_next(typical_set(rng).stream()[:3000], [FILLING, CORRECTING, DRAINING])
+
+    # A symbol of row 31 lost, so the next set marker comes where the last symbol was due
+    case.tready(READY_LOW)
+    case.send(typical_set(rng).stream())
+    stream = typical_set(rng).stream()
+    lost = 31 * LENGTH + rng.randrange(1, LENGTH)
+    cut_by_next(stream[:lost] + stream[lost + 1:], [FILLING, CORRECTED, DRAINING])
+    return case
+
+
 def reg_reset_run():
     """Register-port resets in mid-traffic; the core side and m_axis carry on untouched."""
     case = Case("reg_reset", 109)
@@ -967,6 +1009,7 @@ RUNS = {
     "csr": csr_run,
     "core_reset": core_reset_run,
     "reg_reset": reg_reset_run,
+    "early_marker": early_marker_run,
 }
 
 
