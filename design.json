@@ -77,7 +77,8 @@
       "+test=csr",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=early_marker"
+      "+test=early_marker",
+      "+test=core_reset_ack"
     ]
   },
   "spec": "doc/specification.rst",

@@ -932,6 +932,14 @@ def core_reset_run():
     return case
 
 
+def core_reset_ack_run():
+    """One set, then the bench resets the core just after it has served a register access, while the
+    acknowledge crosses to the reg side, and once just before it would serve it."""
+    case = Case("core_reset_ack", 111)
+    case.send(typical_set(case.rng).stream())
+    return case
+
+
 def early_marker_run():
     """Set markers inside a set while the other two pairs hold the sets before it, at one symbol a cycle.
 
@@ -1010,6 +1018,7 @@ RUNS = {
     "core_reset": core_reset_run,
     "reg_reset": reg_reset_run,
     "early_marker": early_marker_run,
+    "core_reset_ack": core_reset_ack_run,
 }
 
 

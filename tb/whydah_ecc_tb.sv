@@ -651,6 +651,18 @@ module whydah_ecc_tb;
     host_address = address;
   endtask
 
+  // Called on a reg_clk falling edge with the reg side idle. The reg side raises its request on the next
+  // reg_clk rising edge, and the task returns on the first core_clk rising edge after it, at which the
+  // core's first synchronizer stage takes the request.
+  task automatic csr_raise_to_pickup(input logic write, input logic [5:0] address, input logic [31:0] data,
+                                     output real raise_time, output real pickup_time);
+    csr_raise(write, address, data);
+    @(posedge reg_clk);
+    raise_time = $realtime;
+    @(posedge core_clk);
+    pickup_time = $realtime;
+  endtask
+
   task automatic csr_wait_ack(output logic [31:0] result, output bit ok);
     int waited;
     string access;
@@ -781,8 +793,8 @@ module whydah_ecc_tb;
     $display("%0d clearing reads of address %02h while it counted, total %0d", reads + 1, address, total);
   endtask
 
-  // Returns on the falling edge after the second rising edge of the release, so that the next request is
-  // raised in the first cycle after the reset ends
+  // Returns on the falling edge after the first rising edge of the release, so that the next request is
+  // already raised at the rising edge that ends the reset
   task automatic reg_reset_pulse(input int cycles);
     reg_rst_n <= 1'b0;
     repeat (cycles) @(negedge reg_clk);
@@ -1157,6 +1169,141 @@ module whydah_ecc_tb;
     csr_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after register-port resets");
   endtask
 
+  // Register-port reset a few ns after the core's first synchronizer stage has taken a SCRATCH write.
+  // The held request has no reset, so the core carries the write out as requested, and the first read
+  // after the reset must return it. Idle cycles before each write move the core_clk phase at the pickup.
+  task automatic reg_reset_pickup();
+    real offsets [4] = '{0.5, 2.0, 4.0, 7.0};
+    real raise_time;
+    real pickup_time;
+    real assert_time;
+    real phase_low;
+    real phase_high;
+    logic [31:0] previous;
+    logic [31:0] pattern;
+    logic [31:0] value;
+    int late_cycles;
+    int carried_out;
+
+    carried_out = 0;
+    csr_write_register(ADDR_CONTROL, 32'h2);
+    phase_low = REG_PERIOD_NS;
+    phase_high = 0.0;
+    for (int trial = 0; trial < 20; trial++) begin
+      previous = 32'h7700_0000 | 32'(trial);
+      pattern = 32'hC0DE_0000 | 32'(trial);
+      late_cycles = (trial / 4) % 2;
+      csr_write_register(ADDR_SCRATCH, previous);
+      repeat (4 + trial % 5) @(negedge reg_clk);
+
+      if (trial >= 16) begin
+        // Before the pickup: carried out as requested or not at all
+        csr_raise(1'b1, ADDR_SCRATCH, pattern);
+        @(posedge reg_clk);
+        raise_time = $realtime;
+        #0.2;
+      end else begin
+        csr_raise_to_pickup(1'b1, ADDR_SCRATCH, pattern, raise_time, pickup_time);
+        if (pickup_time - raise_time < phase_low) begin
+          phase_low = pickup_time - raise_time;
+        end
+        if (pickup_time - raise_time > phase_high) begin
+          phase_high = pickup_time - raise_time;
+        end
+        repeat (late_cycles) @(posedge core_clk);
+        #(offsets[trial % 4]);
+      end
+      assert_time = $realtime;
+      reg_rst_n = 1'b0;
+      csr_req = 1'b0;
+
+      repeat (1 + trial % 3) @(negedge reg_clk);
+      reg_rst_n <= 1'b1;
+      @(negedge reg_clk);
+      csr_read(ADDR_SCRATCH, value);
+      if (trial >= 16) begin
+        if (value === pattern) begin
+          carried_out++;
+        end
+        if (value !== pattern && value !== previous) begin
+          report_error($sformatf("register-port reset %0.1f ns after the request rose left SCRATCH at %08h, expected %08h or %08h",
+                                 assert_time - raise_time, value, pattern, previous));
+        end
+      end else if (value !== pattern) begin
+        report_error($sformatf("register-port reset %0.1f ns after the core picked up the write of %08h to SCRATCH (%0.1f ns after the request rose): SCRATCH read %08h",
+                               assert_time - pickup_time, pattern, pickup_time - raise_time, value));
+      end
+    end
+    csr_expect(ADDR_CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after register-port resets during SCRATCH writes");
+    csr_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after register-port resets during SCRATCH writes");
+    csr_write_register(ADDR_CONTROL, CONTROL_RESET);
+    $display("register-port resets at SCRATCH writes: pickup %0.1f to %0.1f ns after the request rose, %0d of 4 reset before it carried out",
+             phase_low, phase_high, carried_out);
+  endtask
+
+  // Core reset while the acknowledge of an access crosses to the reg side. The bench counts the access
+  // as served at the third core_clk rising edge after the reg side raised its request (two synchronizer
+  // stages, then the access). A reset that begins after that edge must not repeat the access: a write
+  // leaves SCRATCH at its reset value, and a read returns the value from before the reset. A reset that
+  // begins on the falling edge before it holds the access off, and the access is carried out after it.
+  task automatic core_reset_after_service();
+    string access;
+    real raise_time;
+    real pickup_time;
+    logic [31:0] previous;
+    logic [31:0] pattern;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit ok;
+    bit write;
+    bit early;
+    int cycles;
+    int delay;
+
+    for (int trial = 0; trial < 28; trial++) begin
+      write = trial % 2 == 0;
+      cycles = (trial / 2) % 2 == 0 ? 4 : 40;
+      delay = trial / 4;
+      early = delay == 6;
+      access = write ? "write" : "read";
+      previous = 32'h5100_0000 | 32'(trial);
+      pattern = 32'h5E00_0000 | 32'(trial);
+      csr_write_register(ADDR_SCRATCH, previous);
+      repeat (4 + trial % 3) @(negedge reg_clk);
+
+      csr_raise_to_pickup(write, ADDR_SCRATCH, write ? pattern : '0, raise_time, pickup_time);
+      if (early) begin
+        @(posedge core_clk);
+        core_reset_pulse(0, cycles);
+      end else begin
+        repeat (2) @(posedge core_clk);
+        core_reset_pulse(delay, cycles);
+      end
+      csr_wait_ack(value, ok);
+      csr_drop();
+      wait_core_reset_done();
+
+      if (!write && early && value !== 32'h0) begin
+        report_error($sformatf("read held off by a %0d-cycle core reset returned %08h, not the reset value",
+                               cycles, value));
+      end else if (!write && !early && value !== previous) begin
+        report_error($sformatf("read served %0d.5 cycles before a %0d-cycle core reset returned %08h, expected %08h from before the reset",
+                               delay, cycles, value, previous));
+      end
+
+      expected = (write && early) ? pattern : 32'h0;
+      csr_read(ADDR_SCRATCH, value);
+      if (write && !early && value === pattern) begin
+        report_error($sformatf("write served %0d.5 cycles before a %0d-cycle core reset was repeated after it: SCRATCH read %08h, expected 0",
+                               delay, cycles, value));
+      end else if (value !== expected) begin
+        report_error($sformatf("SCRATCH read %08h after a %0d-cycle core reset at a %s, expected %08h", value, cycles,
+                               access, expected));
+      end
+      csr_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after a core reset at a served access");
+    end
+  endtask
+
   function automatic bit traffic_done();
     return feed_state == FEED_DONE && expect_next >= expect_count && csr_queue_idle();
   endfunction
@@ -1300,6 +1447,9 @@ module whydah_ecc_tb;
       core_reset_phases();
     end else if (test_name == "reg_reset") begin
       reg_reset_phases();
+      reg_reset_pickup();
+    end else if (test_name == "core_reset_ack") begin
+      core_reset_after_service();
     end
     repeat (100) @(posedge core_clk);
 
