@@ -1226,19 +1226,19 @@ module whydah_ecc_tb;
           carried_out++;
         end
         if (value !== pattern && value !== previous) begin
-          report_error($sformatf("register-port reset %0.1f ns after the request rose left SCRATCH at %08h, expected %08h or %08h",
+          report_error($sformatf("reg reset %0.1f ns after the request rose: SCRATCH read %08h, not %08h or %08h",
                                  assert_time - raise_time, value, pattern, previous));
         end
       end else if (value !== pattern) begin
-        report_error($sformatf("register-port reset %0.1f ns after the core picked up the write of %08h to SCRATCH (%0.1f ns after the request rose): SCRATCH read %08h",
-                               assert_time - pickup_time, pattern, pickup_time - raise_time, value));
+        report_error($sformatf("reg reset %0.1f ns after the core picked up a write of %08h: SCRATCH read %08h",
+                               assert_time - pickup_time, pattern, value));
       end
     end
     csr_expect(ADDR_CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after register-port resets during SCRATCH writes");
     csr_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after register-port resets during SCRATCH writes");
     csr_write_register(ADDR_CONTROL, CONTROL_RESET);
-    $display("register-port resets at SCRATCH writes: pickup %0.1f to %0.1f ns after the request rose, %0d of 4 reset before it carried out",
-             phase_low, phase_high, carried_out);
+    $display("reg resets at SCRATCH writes: pickup %0.1f to %0.1f ns after the request rose", phase_low, phase_high);
+    $display("reg resets before the pickup: %0d of 4 writes carried out", carried_out);
   endtask
 
   // Core reset while the acknowledge of an access crosses to the reg side. The bench counts the access
@@ -1287,14 +1287,14 @@ module whydah_ecc_tb;
         report_error($sformatf("read held off by a %0d-cycle core reset returned %08h, not the reset value",
                                cycles, value));
       end else if (!write && !early && value !== previous) begin
-        report_error($sformatf("read served %0d.5 cycles before a %0d-cycle core reset returned %08h, expected %08h from before the reset",
+        report_error($sformatf("read served %0d.5 cycles before a %0d-cycle core reset returned %08h, not %08h",
                                delay, cycles, value, previous));
       end
 
       expected = (write && early) ? pattern : 32'h0;
       csr_read(ADDR_SCRATCH, value);
       if (write && !early && value === pattern) begin
-        report_error($sformatf("write served %0d.5 cycles before a %0d-cycle core reset was repeated after it: SCRATCH read %08h, expected 0",
+        report_error($sformatf("write served %0d.5 cycles before a %0d-cycle core reset was repeated: SCRATCH %08h",
                                delay, cycles, value));
       end else if (value !== expected) begin
         report_error($sformatf("SCRATCH read %08h after a %0d-cycle core reset at a %s, expected %08h", value, cycles,
