@@ -450,7 +450,10 @@ ends. The register port serves no request while the core is in reset. The reg si
 request to the core, so a request that the core has not served stays raised, is carried out once
 after the reset on the reset state, and is acknowledged once. The core's request synchronizer and
 its acknowledge flop have no reset, so an access that the core served before the reset is never
-repeated. It took effect before the reset, and its csr_ack can still arrive during or after it. The core's read-data register has no reset, so a core reset cannot clear data on its way to
+repeated. It took effect before the reset, and its csr_ack can still arrive during or after it.
+An access that the core serves in the very cycle in which the reset asserts can go either way, and
+a read served then can return a mix of old and reset values, so the host should not overlap a
+register access with the assertion of a core reset. The core's read-data register has no reset, so a core reset cannot clear data on its way to
 the reg side.
 
 The reg side's held request (write, address and write data) has no reset either. A reg reset that
