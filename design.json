@@ -76,7 +76,9 @@
       "+test=last_set",
       "+test=csr",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=early_marker",
+      "+test=core_reset_ack"
     ]
   },
   "spec": "doc/specification.rst",
