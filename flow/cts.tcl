@@ -418,7 +418,10 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# Each SRAM clock leads its own read-data registers by about 0.3 ns
+# Each SRAM clock leads its own read-data registers by about 0.3 ns, and stands no more than
+# 0.4 ns ahead of the latest register, which keeps the SRAM clock pins inside the 0.6 ns skew
+# window with room for the routed wires. Without that floor the south syndrome banks led the
+# row decoder's registers by 0.62 ns.
 set read_registers [dict create]
 foreach cell [get_cells -quiet -hierarchical *rdata*] {
   regexp {^[A-Za-z0-9_]+} [get_full_name $cell] wrapper
@@ -428,6 +431,13 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   report_worst_slack -max
   set padded 0
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set time [arrival $pin]
+    if { $time ne "" && $time < 1e6 && $time > $latest } {
+      set latest $time
+    }
+  }
   dict for {macro branch} $sram_branches {
     lassign $branch input net
     regexp {^[A-Za-z0-9_]+} $macro wrapper
@@ -438,8 +448,10 @@ for {set round 0} {$round < 3} {incr round} {
     set register_time [expr { [tcl::mathop::+ {*}[lmap pin $registers { arrival $pin }]] / [llength $registers] }]
     set macro_pin [lindex [get_pins -of_objects [get_nets $net] -filter "direction==input"] 0]
     set lead [expr { $register_time - [arrival $macro_pin] }]
-    puts [format "%s clock leads its read registers by %.3f ns" $wrapper $lead]
-    if { [pad $input [expr { $lead - 0.3 }]] > 0 } {
+    set window_lead [expr { $latest - [arrival $macro_pin] }]
+    puts [format "%s clock leads its read registers by %.3f ns, the latest register by %.3f ns" \
+      $wrapper $lead $window_lead]
+    if { [pad $input [expr { max($lead - 0.3, $window_lead - 0.4) }]] > 0 } {
       incr padded
     }
   }
