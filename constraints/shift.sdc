@@ -44,6 +44,15 @@ set_input_delay {*}$reg_tester -min 0.0 $reg_in
 set_output_delay {*}$reg_tester -max 16.0 $reg_out
 set_output_delay {*}$reg_tester -min 0.0 $reg_out
 
+# Reset synchronizers
+# Their own flops take the reset pins asynchronously in either mode, as in functional mode. The
+# tester holds the pins inactive while it shifts, and a release close to a clock edge can only
+# leave a synchronizer's first stage late, which the second stage absorbs.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_rst_sync/stage*_q*/RESET_B]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_rst_sync/stage*_q*/RESET_B]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync/stage*_q*/RESET_B]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_pins u_reg_rst_sync/stage*_q*/RESET_B]
+
 # Crossings
 # No chain mixes clocks, so only the functional crossings join the two domains. They keep
 # the functional bounds of one core cycle (8.68 ns) on the register-port synchronizers and

@@ -617,6 +617,12 @@ the north pair line up through both rows and carry the client buses and read dat
 N and M. Bank muxes and read registers are placed in the band each macro faces, within 100 um of
 its pins.
 
+No vertical routing layer crosses a macro, because the SRAMs block Metal1 to Metal4 and Metal5
+runs horizontally. Every vertical wire between band N and the bands below therefore runs in the
+two gaps of the data rows or beside them at the core edges. These four channels are placement
+blockages over the height of rows 1 and 2, so they carry wires only. With cells in them, global
+route sent a clock leaf around the whole data row (run 12).
+
 .. list-table:: Row fit
    :header-rows: 1
    :widths: 14 22 18 22 24
@@ -650,9 +656,12 @@ supply pins, and vertical TopMetal1 stripes that carry the block's supply pins. 
 to the chip. Signals route on Metal2 to Metal5. Static IR drop is held to 3% of the supply on each
 rail.
 
-Every SRAM input net gets one delay cell (sg13g2_dlygate4sd3_1, 0.66 ns at the slow corner), about
-1,300 in all, because the macro hold times of 0.85 to 1.05 ns at the slow corner exceed a flop's
-clock-to-output. These inputs have more than 5 ns of setup slack.
+Every SRAM input net gets a delay cell (sg13g2_dlygate4sd3_1, 0.66 ns at the slow corner) for each
+group of up to four of its pins on a macro, 1,236 in all, because the macro hold times of 0.85 to
+1.05 ns at the slow corner exceed a flop's clock-to-output. The delay cells are placed in the rows
+just beyond the read registers, each under the first pin it drives, and their nets to the SRAM
+pins are kept from the resizer. A reliability nibble reaches 16 pins across its macro, which one
+delay cell cannot drive within the slew limit.
 
 Clocking
 --------
@@ -665,8 +674,8 @@ over that distance would take about 3.3 ns, so the trunk is designed by script.
 
 Insertion delay must stay within 3.0 ns and skew within 0.6 ns over every core_clk sink, SRAM
 clock pins included, so that timing balances with the read-channel and host-buffer neighbours.
-The SRAM clock pins hang on short branches and lead their read registers by about 0.3 ns within
-that window. This helps the 6.4 to 6.6 ns macro read, which leaves about 1.3 ns for the wire to
+The SRAM clock pins hang on short branches and lead their read registers by about 0.3 ns, but
+stand no more than 0.4 ns ahead of the latest register, so that they stay within that window. This helps the 6.4 to 6.6 ns macro read, which leaves about 1.3 ns for the wire to
 the read register, and costs nothing on the delayed SRAM inputs. reg_clk drives only csr_bridge's
 reg-side flops in band N.
 

@@ -5,8 +5,8 @@ read_db $build_dir/5_2_route.odb
 read_timing_views
 read_built_constraints
 
-# One extraction with the platform's rules, spread to the corners by about the 11% that sign-off's
-# minimum and maximum rules differ from nominal. Global-route estimates read setup up to 0.6 ns
+# One extraction with the platform's nominal rules, its capacitance scaled by 1.12 for the slow
+# corner and 0.88 for the fast one as in sign-off. Global-route estimates read setup up to 0.6 ns
 # apart from the routed wires, so the last misses are only seen here.
 define_process_corner -ext_model_index 0 X
 proc read_extracted {} {
@@ -17,14 +17,13 @@ proc read_extracted {} {
   set file [open $nominal]
   set text [read $file]
   close $file
-  if { ![string match "*\*C_UNIT 1 PF*" $text] || ![string match "*\*R_UNIT 1 OHM*" $text] } {
-    error "$nominal: unexpected units"
+  if { ![string match "*\*C_UNIT 1 PF*" $text] } {
+    error "$nominal: unexpected capacitance unit"
   }
-  foreach {corner scale} {slow 1.11 fast 0.89} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
     set spef $reports_dir/eco_$corner.spef
     set file [open $spef w]
-    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF" \
-      "*R_UNIT 1 OHM" "*R_UNIT $scale OHM"] $text]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
     close $file
     read_spef -corner $corner $spef
   }
@@ -51,6 +50,50 @@ proc layout_state {} {
 set before [layout_state]
 
 global_route -start_incremental
+
+# Clock gates that drive their registers straight. sg13g2_slgcp_1 comes in one size only, and six
+# registers on it see about 160 ps of clock slew at the typical corner, over sign-off's 150 ps.
+# Such a gate gets a copy that takes the eastern half of its registers, which leaves their
+# arrival where it was.
+set cloned 0
+foreach gate [$block getInsts] {
+  if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if { [llength $loads] < 5 || [llength [lsearch -all -inline -not -glob \
+      [lmap load $loads { [[[lindex $load 2] getInst] getMaster] getName }] sg13g2_sdfrbpq_*]] } {
+    continue
+  }
+  set east [lrange [lsort -integer -index 0 $loads] [expr { [llength $loads] / 2 }] end]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$net getName]_copy]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach load $east {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set x [expr { round([tcl::mathop::+ {*}[lmap load $east { lindex $load 0 }]] / [llength $east]) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap load $east { lindex $load 1 }]] / [llength $east]) }]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr cloned
+}
+global_connect
+puts "ECO: $cloned clock gates copied"
+
 repair_design
 repair_timing -setup_margin 0.02 -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
@@ -86,7 +129,53 @@ foreach name [dict keys $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets changed, $rewired wires removed"
+
+# Incremental global route also gives new guides to nets nearby. The detailed router cannot take
+# an old wire through new guides (DRT-1010, non-orthogonal wire), so those wires go too.
+proc guide_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] ne "NULL" } {
+      dict set state [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }]
+    }
+  }
+  return $state
+}
+set guides_before [guide_state]
 global_route -end_incremental -allow_congestion
+set reguided 0
+dict for {name guides} $guides_before {
+  set net [$block findNet $name]
+  set now [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  if { $now ne $guides && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr reguided
+  }
+}
+puts "ECO: $reguided more wires removed for new guides"
+
+# The router reads the SRAM pins afresh once the netlist has changed, and a kept wire then ends
+# off its pin (DRT-1010 on 11 SRAM nets that no repair touched). Every SRAM net is routed again.
+set macro_nets 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr macro_nets
+    }
+  }
+}
+puts "ECO: $macro_nets SRAM nets to route again"
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1]
