@@ -315,6 +315,28 @@ def length_rule_row(image, r):
     raise RuntimeError("no length-rule row")
 
 
+def length_seven_row(image, r):
+    """An error over the 12 parity symbols that leaves S7 = 1 and the other syndromes 0.
+
+    Pattern 0 ends with L = 7 and Lambda = 1, one past the limit on L, and the row is flagged.
+    """
+    target = [0] * lcc.ROW_ROOTS
+    target[6] = 1
+    errors = testrows.parity_errors(target, LENGTH, lcc.ROW_ROOTS)
+    for _ in range(ATTEMPTS):
+        image.fresh_row(r)
+        for index, value in errors.items():
+            image.hard[r][index] ^= value
+            image.second[r][index] = testrows.random_other(image.rng, image.hard[r][index])
+        for index in image.rng.sample(range(LENGTH), lcc.LRP_COUNT):
+            image.rel[r][index] = image.rng.randint(0, 2)
+        result = image.decide(r)
+        first = result.candidates[0]
+        if result.failed and first.length == 7 and first.root_count == 0:
+            return
+    raise RuntimeError("no length-seven row")
+
+
 def length_rule_column_set(rng):
     """Six data rows taken for wrong codewords whose errors in one column give it the syndromes
     (0, 0, 1, 0, 0, 0) with no row flagged.
@@ -641,6 +663,7 @@ def lcc_run():
     pattern_row(image, 31, 4)
     length_rule_row(image, 0)
     length_rule_row(image, 28)
+    length_seven_row(image, 29)
     case.send(image.stream())
 
     # Second set with idle cycles between symbols, rows of every kind in shuffled places
@@ -894,6 +917,7 @@ def csr_run():
     case.read("SCRATCH", 0xC0FF_EE00)
     case.read("ID", ID_VALUE)
     case.send(stream[5 * LENGTH:])
+
     return case
 
 

@@ -160,6 +160,36 @@ def row_length_rule():
 
 
 @test
+def row_length_seven():
+    """A candidate can end with L = 7 but never has seven roots.
+
+    Lambda keeps degree 0 to 6 and its constant term is the product of the gammas, never 0, so it has
+    at most six roots among the 240 distinct Chien points. A limit of L <= 7 instead of 6 would
+    therefore pass no further candidate. Pattern 0 of a row with S7 = 1 alone ends with L = 7 and
+    Lambda = 1, and rows with many errors give L = 7 at random.
+    """
+    target = [0] * 12
+    target[6] = 1
+    errors = testrows.parity_errors(target, lcc.ROW_LENGTH, 12)
+    rng = random.Random(18)
+    codeword = testrows.random_codeword(rng)
+    hard, second, rel = testrows.make_row(rng, codeword, errors, testrows.background_rel(rng))
+    first = lcc.decode_row(hard, second, rel).candidates[0]
+    assert first.length == 7 and first.root_count == 0 and rs.normalise(first.locator) == [1] + [0] * 6
+
+    seen = 0
+    for _ in range(400):
+        hard, second, rel, _ = testrows.random_row(rng, rng.randint(7, 14))
+        for candidate in lcc.decode_row(hard, second, rel).candidates:
+            assert candidate.locator[0] != 0 and len(candidate.locator) == 7
+            assert candidate.root_count <= 6
+            if candidate.length == 7:
+                seen += 1
+                assert not candidate.valid
+    assert seen > 0
+
+
+@test
 def column_length_rule():
     rng = random.Random(17)
     for _ in range(3):
