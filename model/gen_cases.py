@@ -866,7 +866,8 @@ def last_set_run():
 def csr_run():
     """CONTROL bits off and on over whole sets, a CONTROL write during a column pass and one between the
     rows of a set, counters read between sets, writes to counters ignored, and a burst of set markers that
-    bumps SETS_DROP_MARKER every cycle under back-to-back clearing reads."""
+    bumps SETS_DROP_MARKER every cycle under back-to-back clearing reads. A last burst of 65,635 markers
+    takes SETS_DROP_MARKER past 0xFFFF, where it must hold until it is read."""
     case = Case("csr", 107)
     rng = case.rng
     case.tail_cycles = 20000
@@ -918,6 +919,14 @@ def csr_run():
     case.read("ID", ID_VALUE)
     case.send(stream[5 * LENGTH:])
 
+    # SETS_DROP_MARKER counts a drop every cycle, past its limit, with no read in between
+    burst = [(1, rng.randrange(2), rng.randrange(16), rng.randrange(256), rng.randrange(256))
+             for _ in range(block.COUNTER_MAX + 100)]
+    case.send(burst)
+    assert case.model.counter_values()["SETS_DROP_MARKER"] == block.COUNTER_MAX
+    case.read_counter("SETS_DROP_MARKER")
+    case.read("SETS_DROP_MARKER", 0)
+    case.idle(400)
     return case
 
 
