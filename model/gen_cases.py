@@ -315,6 +315,28 @@ def length_rule_row(image, r):
     raise RuntimeError("no length-rule row")
 
 
+def length_seven_row(image, r):
+    """An error over the 12 parity symbols that leaves S7 = 1 and the other syndromes 0.
+
+    Pattern 0 ends with L = 7 and Lambda = 1, one past the limit on L, and the row is flagged.
+    """
+    target = [0] * lcc.ROW_ROOTS
+    target[6] = 1
+    errors = testrows.parity_errors(target, LENGTH, lcc.ROW_ROOTS)
+    for _ in range(ATTEMPTS):
+        image.fresh_row(r)
+        for index, value in errors.items():
+            image.hard[r][index] ^= value
+            image.second[r][index] = testrows.random_other(image.rng, image.hard[r][index])
+        for index in image.rng.sample(range(LENGTH), lcc.LRP_COUNT):
+            image.rel[r][index] = image.rng.randint(0, 2)
+        result = image.decide(r)
+        first = result.candidates[0]
+        if result.failed and first.length == 7 and first.root_count == 0:
+            return
+    raise RuntimeError("no length-seven row")
+
+
 def length_rule_column_set(rng):
     """Six data rows taken for wrong codewords whose errors in one column give it the syndromes
     (0, 0, 1, 0, 0, 0) with no row flagged.
@@ -641,6 +663,7 @@ def lcc_run():
     pattern_row(image, 31, 4)
     length_rule_row(image, 0)
     length_rule_row(image, 28)
+    length_seven_row(image, 29)
     case.send(image.stream())
 
     # Second set with idle cycles between symbols, rows of every kind in shuffled places
@@ -843,7 +866,8 @@ def last_set_run():
 def csr_run():
     """CONTROL bits off and on over whole sets, a CONTROL write during a column pass and one between the
     rows of a set, counters read between sets, writes to counters ignored, and a burst of set markers that
-    bumps SETS_DROP_MARKER every cycle under back-to-back clearing reads."""
+    bumps SETS_DROP_MARKER every cycle under back-to-back clearing reads. A last burst of 65,635 markers
+    takes SETS_DROP_MARKER past 0xFFFF, where it must hold until it is read."""
     case = Case("csr", 107)
     rng = case.rng
     case.tail_cycles = 20000
@@ -894,6 +918,15 @@ def csr_run():
     case.read("SCRATCH", 0xC0FF_EE00)
     case.read("ID", ID_VALUE)
     case.send(stream[5 * LENGTH:])
+
+    # SETS_DROP_MARKER counts a drop every cycle, past its limit, with no read in between
+    burst = [(1, rng.randrange(2), rng.randrange(16), rng.randrange(256), rng.randrange(256))
+             for _ in range(block.COUNTER_MAX + 100)]
+    case.send(burst)
+    assert case.model.counter_values()["SETS_DROP_MARKER"] == block.COUNTER_MAX
+    case.read_counter("SETS_DROP_MARKER")
+    case.read("SETS_DROP_MARKER", 0)
+    case.idle(400)
     return case
 
 
