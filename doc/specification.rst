@@ -584,10 +584,10 @@ are mirrored so that their pins face north.
      - 1450 to 1780
      - bank logic of u_data0 to u_data2, csr_bridge, clock entry
 
-As placed (run 06), the synthesized cells with their scan flops, SRAM hold delay cells and ties
-take 0.64 mm2 at the floorplan, more than the 0.50 mm2 estimate, so the 46% outline grows to a core
-of 2,749.92 by 1,833.30 um (5.04 mm2) in a die of 2,784.48 by 1,855.98 um. The macro rows then lie
-at these heights, with the bands between them as in the table above.
+As placed (run 14), the synthesized cells with their scan flops, SRAM hold delay cells and ties
+take 0.646 mm2 at the floorplan, more than the 0.50 mm2 estimate, so the 46% outline grows to a
+core of 2,755.68 by 1,837.08 um (5.06 mm2) in a die of 2,790.24 by 1,859.76 um. The macro rows
+then lie at these heights, with the bands between them as in the table above.
 
 .. list-table:: Macro rows as placed
    :header-rows: 1
@@ -600,7 +600,7 @@ at these heights, with the bands between them as in the table above.
      - 11.3 to 148.3
      - u_csyn_hi0, u_csyn_hi1
    * - row 4 (R0)
-     - 359.1 to 550.4
+     - 362.9 to 554.2
      - u_rel1, u_csyn_lo0, u_csyn_lo1
    * - row 3 (MX)
      - 563.2 to 754.6
@@ -609,7 +609,7 @@ at these heights, with the bands between them as in the table above.
      - 1,103.8 to 1,295.1
      - u_data3, u_data4, u_data5
    * - row 1 (MX)
-     - 1,304.1 to 1,495.4
+     - 1,307.9 to 1,499.2
      - u_data0, u_data1, u_data2
 
 Each u_csyn_lo faces its u_csyn_hi across col_syndrome and col_decoder in band S. The gaps of
@@ -650,6 +650,27 @@ route sent a clock leaf around the whole data row (run 12).
 
 The last column is the core width if the cells come in at 0.2 mm2, where the data rows still fit
 with 60 um gaps. The floorplan script checks that each row and its gaps fit the core width.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of commit e07bf43 is frozen, with the outline that the 46% utilization gives it (3:2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - outline
+     - size (um)
+     - area (um2)
+   * - die
+     - 2,790.24 x 1,859.76
+     - 5,189,177
+   * - core
+     - 2,755.68 x 1,837.08, from (17.28, 11.34)
+     - 5,062,405
+
+Later RTL changes need a reason from a report, a review or a failing test, named in their commit.
 
 The power grid has Metal1 rails, horizontal Metal5 stripes that also cross the macros' Metal4
 supply pins, and vertical TopMetal1 stripes that carry the block's supply pins. TopMetal2 is left

@@ -22,13 +22,12 @@ pnr_run = mkdir -p $(PNR_LOGS); \
   $(PNR_ENV) openroad -no_init -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
   || { tail -30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: cts grt route eco finish gds picture clock-report clock-report-cts utilization FORCE
+.PHONY: cts grt route finish gds picture clock-report clock-report-cts utilization FORCE
 FORCE:
 
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 picture: $(PICTURE)
@@ -51,13 +50,7 @@ $(FLOW_DIR)/5_2_route.inputs: $(FLOW_DIR)/5_1_grt.odb flow/drt.tcl $(PNR_COMMON)
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
 	$(call pnr_run,flow/drt.tcl,5_2_route)
 
-$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(PNR_COMMON) FORCE
-	@$(pnr_stamp)
-
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
-	$(call pnr_run,flow/eco.tcl,5_3_eco)
-
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(PNR_COMMON) FORCE
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl $(PNR_COMMON) FORCE
 	@$(pnr_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
