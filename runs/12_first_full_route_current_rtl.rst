@@ -38,8 +38,8 @@ written. signoff on this database, with the layout and timing groups only (the R
 
    * - check
      - result
-   * - placement, macros, grid, routing, antenna, corners, parasitics, power, ir, lvs
-     - pass
+   * - placement, macros, grid, routing, antenna, corners, parasitics, power, ir, lvs, drc
+     - pass (DRC took 60 minutes)
    * - slack
      - setup -3.002 ns (slow, u_data3 A_DIN[42]), 162 endpoints; hold -0.245 ns (slow, a scan
        path into u_col_decoder); removal -0.317 ns in shift mode at u_core_rst_sync

@@ -131,3 +131,33 @@ stage does not give.
      - 0
      - -
      - 11_layout_checks_first_route.rst
+   * - 12
+     - ebb8fcf, GDS; signoff layout and timing groups
+     - 48,186
+     - -3.002
+     - -90.04
+     - -0.245 / -0.129
+     - 0
+     - 0
+     - 0.784
+     - 12_first_full_route_current_rtl.rst
+   * - 13
+     - ebb8fcf with channel blockages, global route
+     - -
+     - -0.319
+     - -0.98
+     - +0.201 / +0.010
+     - 0
+     - -
+     - -
+     - 13_channels_and_hold_delays.rst
+   * - 14
+     - e07bf43 (RTL frozen), 873644b (flow), GDS and full sign-off
+     - 49,612
+     - -0.959
+     - -22.44
+     - +0.123 / +0.008
+     - 0
+     - 0
+     - 0.796
+     - 14_first_full_signoff.rst

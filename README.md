@@ -6,41 +6,57 @@ low-complexity Chase decoding of the RS(240,228) rows and errors-and-erasures de
 RS(32,26) columns, and streams the 26 by 228 data bytes of every set over AXI4-Stream. It is one
 flat block on IHP SG13G2 at 115.2 MHz with 15 SRAM macros.
 
-![placed layout](runs/placement.png)
+![routed layout](runs/layout.png)
 
-Placement of commit f36ecc2 (run 05): row decoder red, column decoder and syndromes green, data
-and reliability banks blue, output orange, register port purple, front end, row buffer and drain
-yellow, SRAM macros grey, buffers and ties dark grey. Made by `scripts/placement_picture.py` from
-the placed DEF.
+The routed layout of run 14, drawn from its GDS by `scripts/layout_picture.py` (`make picture`).
+The data macros stand in two rows in the upper half, with band N above them and band M below, the
+row buffers and reliability and syndrome banks in the two rows below band M, and band S at the
+bottom. The channels beside the data macros carry wires only.
 
-The block is not signed off, and the RTL is not frozen. The RTL is complete and passes its bench,
-and the current RTL is placed with setup met at the slow corner before the clock tree. Its clock
-tree meets the insertion and skew caps on estimated wires, and its detailed route has not been
-run; an earlier placement routed with no router violation. No GDS exists yet, so DRC, LVS, IR drop and power
-have not been measured. What is open is listed below and in `signoff/pending`. This is one
-level, so the flat timing that signoff reports is the block's own.
+The RTL is frozen (commit e07bf43), with a die of 2,790.24 by 1,859.76 um (5,189,177 um2) and a
+core of 2,755.68 by 1,837.08 um (5,062,405 um2) at 46% utilization. Later RTL changes need a
+reason from a report, a review or a failing test. The block is not signed off. Run 14 took the
+frozen RTL to GDS, and `signoff run signoff/whydah_ecc.toml` passed 26 checks, DRC, LVS, IR drop,
+power, equivalence and gate-level simulation among them, and failed three: slack, clocks and
+electrical. Those misses and one of our own scripts' are listed below and in `signoff/pending`,
+with their figures, and runs/signoff.csv holds run 14's figures. This is one level, so the flat
+timing that signoff reports is the block's own.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with OCV | 8.68 ns, no negative slack | WNS +0.26 ns at placement, ideal clock | run 06 |
-| same, after the clock tree and global route | | setup +0.052 ns, hold -0.335 ns on a scan shift path | run 07 |
-| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 | bench, test=workload |
-| placed standard cells | about 30,000 | 45,468 | run 06 |
-| utilization at the floorplan | 46% | 46.0% | run 06, floorplan check |
-| core clock insertion delay | at most 3.0 ns | 2.607 ns, estimated | run 10 |
-| core clock skew | at most 0.6 ns | 0.556 ns, estimated | run 10 |
-| global-route overflow | none | 0 at the first route, one edge after repair | run 07 |
-| detailed-route violations | none | 0 on an earlier placement | run 08 |
-| static IR drop per rail | at most 3% | not measured yet | |
-| DRC, LVS, antennas | clean | not run yet | |
-| line and branch coverage | 90% | 99.1% and 98.1% | signoff coverage, commit 508f566 |
-| mutants caught, all modules and control | 85% and 70% | 87% and 85% | signoff mutants, commit 508f566 |
+| core clock setup, slow corner with OCV, routed | 8.68 ns, no negative slack | WNS -0.959 ns, TNS -22.44 ns, 73 endpoints (func); +3.207 ns (shift) | run 14, signoff |
+| hold, slow / typical / fast, routed | no negative slack | func +0.123 / +0.046 / +0.008 ns; shift +0.034 / +0.006 / -0.018 ns | run 14, signoff |
+| setup at the typical and fast corners | no negative slack | +2.326 and +2.983 ns (func) | run 14, signoff |
+| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 | run 14, signoff bench |
+| placed standard cells | about 30,000 | 49,612 (fill aside), 38,937 synthesized | run 14 |
+| utilization | 46% at the floorplan | 46.0% at the floorplan, 48.9% routed | run 14, `scripts/utilization.tcl` |
+| core_clk insertion delay, extracted | at most 3.0 ns | 2.952 ns | run 14, `scripts/clock_report.tcl` |
+| core_clk skew over every sink, extracted | at most 0.6 ns | 0.688 ns (fails) | run 14, `scripts/clock_report.tcl` |
+| clock-pin slew at the typical corner | at most 150 ps | 229 ps on 28 of 5,155 pins (fails) | run 14, signoff clocks |
+| port skew at port registers | signoff's bar | 0.123 ns (func, slow) | run 14, signoff clocks |
+| global-route overflow | none | 0 | run 14 |
+| detailed-route violations | none | 0 | run 14 |
+| DRC, LVS, antennas | clean | 0 markers (862 rules), clean, 0 | run 14, signoff |
+| static IR drop per rail | at most 3% | VDD 0.061%, VSS 0.079% | run 14, signoff ir |
+| power, workload run | | 53.8 mW at the typical corner (22.2 mW in the SRAMs, 13.1 mW in the clock) | run 14, signoff power |
+| electrical (slew, capacitance, fan-out) | Liberty limits | 5 SRAM DOUT pins at up to 76.9 fF over 64 fF (fails) | run 14, signoff |
+| line and branch coverage | 90% | 99.1% and 98.1% | run 14, signoff coverage |
+| mutants caught, all modules and control | 85% and 70% | 90% and 90% | run 14, signoff mutants |
 
-The figures come from commit f36ecc2 unless the run says otherwise; the runs are described in
-`runs/runs.rst`. The placed cell count is half again the plan's estimate: synthesis gave 33,832
-cells against 26,700, and the fan-out limit of 8 brings about 8,000 repair buffers.
+The runs are described in `runs/runs.rst`. The placed cell count is two thirds above the plan's
+30,000: synthesis gives 38,937 cells against 26,700 planned, the fan-out limit of 8 brings about
+8,000 repair buffers, and the 1,236 SRAM hold delays, the clock tree and the antenna diodes add
+the rest.
+
+The five mutants that survive (rows' length limit, a row buffer's read flag and the Chien tag left
+without reset, the erasure count limit, bit 15 of the ROWS_FAILED counter) were each examined. The
+first four change no output: a locator kept to degree 6 has at most six roots, the read flag and
+the tag only differ while their logic is held in reset or not yet valid, and no column takes more
+than six erasures. The fifth needs 32,768 failed rows, about two minutes of simulation, which the
+bench's time budget does not allow. The csr run takes another counter through its saturation
+instead.
 
 ## Using it
 
@@ -50,7 +66,7 @@ the project's sign-off and is required. The kit is found through `$PDK_ROOT` and
 through `$FLOW_HOME`.
 
 The test command is `bash .ci/run`. It runs the model's self-test, `signoff run
-signoff/whydah_ecc.toml --only lock,design,bench` and `--only mutants`, the four-state reset
+signoff/whydah_ecc.toml --only lock,design,bench,coverage` and `--only mutants`, the four-state reset
 run (`scripts/xprop.sh`), and the flow through global placement with signoff's early run and the
 floorplan check (`.ci/flow.sh`).
 
@@ -60,7 +76,8 @@ floorplan check (`.ci/flow.sh`).
 | `make place` | floorplan, power grid, scan replacement and stitching, placement |
 | `make ci-flow` | synthesis through global placement, with the floorplan check |
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | clock tree, global and detailed route, fill, GDS |
-| `make scan-shift`, `make clock-report-cts` | own checks on a database |
+| `make scan-shift`, `make clock-report-cts`, `make clock-report`, `make own-checks` | own checks on a database |
+| `make picture` | a picture of the routed layout from the GDS |
 | `make signoff` | every stage to GDS, our own checks, then the full sign-off |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
@@ -73,14 +90,17 @@ yet.
 signoff makes every check of the block except these, which are scripts of our own. Each was run
 once on a deliberately broken input and failed there.
 
-| check | command | seen failing on |
-|---|---|---|
-| model self-test | `python3 model/selftest.py` | a wrong GF(256) product, the old metric rule, plain pattern order |
-| four-state reset run (Icarus) | `bash scripts/xprop.sh` | a copy of the top with u_axis_out's reset tied high |
-| floorplan and scan targets | `make check-floorplan` | `make check-floorplan-test`: u_data0 turned to R0 |
-| scan shift through every chain | `make scan-shift` | `make scan-shift-test`: a cut SCD pin, a scan enable held low |
-| core_clk insertion delay and skew | `make clock-report-cts`, and on the final database in `make own-checks` | the tree of run 07 (3.23 ns and 1.46 ns), and run 10's with the skew cap at 0.4 ns |
-| row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | a tightened limit on the unit bench |
+| check | command | result | seen failing on |
+|---|---|---|---|
+| model self-test | `python3 model/selftest.py` | 18 of 18 | a wrong GF(256) product, the old metric rule, plain pattern order, the locator's degree in place of L |
+| four-state reset run (Icarus) | `bash scripts/xprop.sh` | pass, 1,482 beats, no unknown control output | a copy of the top with u_axis_out's reset tied high |
+| floorplan and scan targets, utilization at the floorplan | `make check-floorplan` | pass on run 14 (46.0%) | `make check-floorplan-test`: u_data0 turned to R0 |
+| scan shift through every chain of the final netlist | `make scan-shift-test SCAN_DB=build/flow/6_final.odb` | pass on run 14, 8 chains, 981 bits each | a cut SCD pin, a scan enable held low (both in the same target) |
+| core_clk insertion delay and skew over every sink | `make clock-report-cts`, `make clock-report` | fails on run 14's routed database: 2.952 ns, 0.688 ns | the tree of run 07 (3.23 ns and 1.46 ns) |
+| row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | holds in every run | a tightened limit on the unit bench |
+
+`make own-checks` runs the four-state run, the scan shift and the clock report on the final
+database. The utilization of any database is reported by `make utilization UTIL_DB=...`.
 
 ## Layout of the repository
 
