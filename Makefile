@@ -110,14 +110,22 @@ ci-flow: $(FLOW_DIR)/4_global_place.odb
 include flow/pnr.mk
 include flow/scan.mk
 
-# Own checks that signoff does not make, on the finished database
+# Own checks that signoff does not make, on the finished database. Each runs even when one before
+# it fails, and the target fails if any did.
 .PHONY: own-checks
 own-checks: $(FLOW_DIR)/6_final.odb
-	bash scripts/xprop.sh
-	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb
-	CLOCK_DB=$(FLOW_DIR)/6_final.odb $(PNR_ENV) openroad -no_init -exit scripts/clock_report.tcl
+	status=0; \
+	bash scripts/xprop.sh || status=1; \
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || status=1; \
+	CLOCK_DB=$(FLOW_DIR)/6_final.odb $(PNR_ENV) openroad -no_init -exit scripts/clock_report.tcl || status=1; \
+	CLOCK_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -exit scripts/clock_leaves.tcl || status=1; \
+	exit $$status
 
-# Full sign-off from a clean checkout: every stage to GDS, then the command and our own checks
+# Full sign-off from a clean checkout: every stage to GDS, our own checks, then the command, which
+# runs whatever our checks found
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds own-checks
-	signoff run signoff/whydah_ecc.toml
+signoff: $(FLOW_DIR)/6_final.gds
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/whydah_ecc.toml || status=1; \
+	exit $$status

@@ -22,7 +22,7 @@ pnr_run = mkdir -p $(PNR_LOGS); \
   $(PNR_ENV) openroad -no_init -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
   || { tail -30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: cts grt route finish gds picture clock-report clock-report-cts utilization FORCE
+.PHONY: cts grt route finish gds picture clock-report clock-report-cts clock-leaves utilization FORCE
 FORCE:
 
 cts: $(FLOW_DIR)/4_cts.odb
@@ -90,6 +90,10 @@ clock-report-cts: $(FLOW_DIR)/4_cts.odb
 
 clock-report: $(FLOW_DIR)/6_final.odb
 	CLOCK_DB=$< $(PNR_ENV) openroad -no_init -exit scripts/clock_report.tcl
+
+# Registers on each clock leaf of the register file and col_decoder, at most six
+clock-leaves: $(FLOW_DIR)/6_final.odb
+	CLOCK_DB=$< openroad -no_init -exit scripts/clock_leaves.tcl
 
 # Utilization of one database, the placed one unless UTIL_DB names another
 UTIL_DB ?= $(PLACED_ODB)

@@ -97,10 +97,11 @@ once on a deliberately broken input and failed there.
 | floorplan and scan targets, utilization at the floorplan | `make check-floorplan` | pass on run 14 (46.0%) | `make check-floorplan-test`: u_data0 turned to R0 |
 | scan shift through every chain of the final netlist | `make scan-shift-test SCAN_DB=build/flow/6_final.odb` | pass on run 14, 8 chains, 981 bits each | a cut SCD pin, a scan enable held low (both in the same target) |
 | core_clk insertion delay and skew over every sink | `make clock-report-cts`, `make clock-report` | fails on run 14's routed database: 2.952 ns, 0.688 ns | the tree of run 07 (3.23 ns and 1.46 ns) |
+| registers on a clock leaf of csr_bridge and col_decoder, at most six | `make clock-leaves` | fails on run 14: 20 leaves of col_decoder carry 7 | run 14 itself; with `MAX_LEAF_SINKS=7` it passes |
 | row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | holds in every run | a tightened limit on the unit bench |
 
-`make own-checks` runs the four-state run, the scan shift and the clock report on the final
-database. The utilization of any database is reported by `make utilization UTIL_DB=...`.
+`make own-checks` runs the four-state run, the scan shift, the clock report and the leaf count
+on the final database. The utilization of any database is reported by `make utilization UTIL_DB=...`.
 
 ## Layout of the repository
 
