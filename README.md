@@ -18,7 +18,7 @@ core of 2,755.68 by 1,837.08 um (5,062,405 um2) at 46% utilization. Later RTL ch
 reason from a report, a review or a failing test. The block is not signed off. Run 14 took the
 frozen RTL to GDS, and `signoff run signoff/whydah_ecc.toml` passed 26 checks, DRC, LVS, IR drop,
 power, equivalence and gate-level simulation among them, and failed three: slack, clocks and
-electrical. Those misses and one of our own scripts' are listed below and in `signoff/pending`,
+electrical. Those misses and two of our own scripts' are listed below and in `signoff/pending`,
 with their figures, and runs/signoff.csv holds run 14's figures. This is one level, so the flat
 timing that signoff reports is the block's own.
 
@@ -34,6 +34,7 @@ timing that signoff reports is the block's own.
 | utilization | 46% at the floorplan | 46.0% at the floorplan, 48.9% routed | run 14, `scripts/utilization.tcl` |
 | core_clk insertion delay, extracted | at most 3.0 ns | 2.952 ns | run 14, `scripts/clock_report.tcl` |
 | core_clk skew over every sink, extracted | at most 0.6 ns | 0.688 ns (fails) | run 14, `scripts/clock_report.tcl` |
+| registers on a clock leaf of csr_bridge and col_decoder | at most 6 | 6 and 7, 20 col_decoder leaves over (fails) | run 14, `scripts/clock_leaves.tcl` |
 | clock-pin slew at the typical corner | at most 150 ps | 229 ps on 28 of 5,155 pins (fails) | run 14, signoff clocks |
 | port skew at port registers | signoff's bar | 0.123 ns (func, slow) | run 14, signoff clocks |
 | global-route overflow | none | 0 | run 14 |
