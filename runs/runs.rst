@@ -161,3 +161,13 @@ stage does not give.
      - 0
      - 0.796
      - 14_first_full_signoff.rst
+   * - 15
+     - 873644b with clock-gate copies, GDS; signoff slack, clocks, electrical
+     - -
+     - -1.468
+     - -14.94
+     - -0.061 / pass
+     - 0
+     - -
+     - -
+     - 15_clock_gate_copies_trial.rst
