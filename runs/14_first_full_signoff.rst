@@ -38,11 +38,11 @@ equivalence, gate-level simulation, crossings, coverage and mutants. Three fail:
    fail slew/func/typ_1p20V_25C: 229.32 ps (at most 150), u_col_decoder/u_erasure/pointer_q[1]$_DFFE_PN0P_/CLK; 28 of 5155 pins over
    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_data1/u_macro/A_DOUT[40] 76.93 fF (at most 64)
 
-The setup misses are all on set_bank's bank-select registers. col_half_d2 and out_pair_q choose
+The five worst setup paths, the only ones reported, start at set_bank's bank-select registers. col_half_d2 and out_pair_q choose
 among the six data macros' read registers, which lie across the whole die width, and the repair
 built their fan-out from buffers of size 1 and 2 on wires of up to 390 fF. Global route estimated
-these paths at -0.03 ns, the routed wires at -0.96 ns. The clock slew misses are registers on a
-clock gate of their own, six to a gate, with no buffer between. The hold miss is a scan input,
+these paths at -0.03 ns, the routed wires at -0.96 ns. The worst clock slews are on registers
+hung on a clock gate of their own, six to a gate, with no buffer between. The hold miss is a scan input,
 which only shift mode times.
 
 The project's own checks on the same database: the scan shift simulation passes through all eight
