@@ -86,9 +86,10 @@ if { $repair } {
 
   # Setup repair only resizes and swaps pins. A new buffer tree needs the global route of a
   # kept net, which this session does not have (RSZ-0074), and a resized cell keeps its
-  # routes nearly as they were. The margin of 0.1 ns covers the reroute: in a first trial a
-  # path that the repair left at +0.063 ns came out at -0.032 ns.
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  # routes nearly as they were. The margin of 0.2 ns covers the reroute: in a first trial a
+  # path that the repair left at +0.063 ns came out at -0.032 ns, and in run 16 one left at
+  # +0.100 ns (the margin then) came out at -0.024 ns.
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 

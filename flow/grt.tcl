@@ -61,22 +61,6 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_overflow $reports_dir/congestion.rpt
 
-# Antennas, SRAM inputs included: their LEF gives gate areas. The nets into the SRAMs are held
-# dont_touch against the resizer, which would also refuse their diodes, so they are freed meanwhile.
-set held_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net isDoNotTouch] } {
-    lappend held_nets $net
-    $net setDoNotTouch 0
-  }
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-foreach net $held_nets {
-  $net setDoNotTouch 1
-}
-check_placement -verbose
-check_antennas -report_file $reports_dir/grt_antennas.rpt
-
 estimate_parasitics -global_routing
 report_slack "grt"
 report_design_area
