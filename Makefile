@@ -152,24 +152,36 @@ include flow/scan.mk
 include flow/views.mk
 
 # Own checks that signoff does not make, on the finished database. Each runs even when one before
-# it fails, and the target fails if any did.
+# it fails, and the target fails if any did. Their logs stay in reports/own of the revision.
+own_check = { $(2); } > $(1) 2>&1 || { status=1; echo "FAILED: $(1)"; }; tail -n 2 $(1);
+
 .PHONY: own-checks
 own-checks: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(FLOW_DIR)/reports/own
 	status=0; \
-	bash scripts/xprop.sh || status=1; \
-	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || status=1; \
-	CLOCK_DB=$(FLOW_DIR)/6_final.odb $(PNR_ENV) openroad -no_init -exit scripts/clock_report.tcl || status=1; \
-	CLOCK_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -exit scripts/clock_leaves.tcl || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(call own_check,$(FLOW_DIR)/reports/own/xprop.log,bash scripts/xprop.sh) \
+	$(call own_check,$(FLOW_DIR)/reports/own/scan_shift.log,scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb) \
+	$(call own_check,$(FLOW_DIR)/reports/own/clock_report.log,CLOCK_DB=$(FLOW_DIR)/6_final.odb $(PNR_ENV) openroad -no_init -exit scripts/clock_report.tcl) \
+	$(call own_check,$(FLOW_DIR)/reports/own/clock_leaves.log,CLOCK_DB=$(FLOW_DIR)/6_final.odb openroad -no_init -exit scripts/clock_leaves.tcl) \
+	$(call own_check,$(FLOW_DIR)/reports/own/views_check.log,$(MAKE) views-check && cat $(whydah_ecc_DIR)/check.log) \
 	exit $$status
 
-# Full sign-off from a clean checkout: every stage to GDS and the views, our own checks, then the
-# command, which runs whatever our checks found and compares the committed views with the built ones
+# Full sign-off from a clean checkout: every stage of the base to GDS, both ECO stages on it, the
+# views of the base and the ECO revision, our own checks on each database, then the command on the
+# base, ECO 1 and the ECO revision. It compares the committed views with the built ones. Every step
+# runs even when one before it fails, and the target fails if any did.
+SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco
+
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES)
+signoff: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES) $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gds \
+  $(FLOW_DIR)/eco1/1_synth.v $(FLOW_DIR)/eco2/1_synth.v $(whydah_ecc_eco_FILES)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/whydah_ecc.toml || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) views-eco-check || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml || status=1; \
+	done; \
 	exit $$status
 
 # ECO revisions
@@ -275,13 +287,26 @@ $(eval $(call eco_layout,eco1,$(ECO1_INPUT)))
 $(eval $(call eco_layout,eco2,$(ECO2_INPUT)))
 
 # Scan shift through every chain, and registers on each clock leaf of csr_bridge and col_decoder
-# against IHP's fan-out limit of 8, on both ECO databases
+# against IHP's fan-out limit of 8, and the clock report, on both ECO databases
 .PHONY: eco-checks
 eco-checks: $(FLOW_DIR)/eco1/6_final.odb $(FLOW_DIR)/eco2/6_final.odb
+	mkdir -p $(FLOW_DIR)/eco1/reports/own $(FLOW_DIR)/eco2/reports/own
 	status=0; \
 	for eco in eco1 eco2; do \
-	  scripts/scan_shift.sh $(FLOW_DIR)/$$eco/6_final.odb || status=1; \
-	  CLOCK_DB=$(FLOW_DIR)/$$eco/6_final.odb MAX_LEAF_SINKS=8 openroad -no_init -exit scripts/clock_leaves.tcl \
-	    || status=1; \
+	  $(call own_check,$(FLOW_DIR)/$$eco/reports/own/scan_shift.log,scripts/scan_shift.sh $(FLOW_DIR)/$$eco/6_final.odb) \
+	  $(call own_check,$(FLOW_DIR)/$$eco/reports/own/clock_leaves.log,CLOCK_DB=$(FLOW_DIR)/$$eco/6_final.odb MAX_LEAF_SINKS=8 openroad -no_init -exit scripts/clock_leaves.tcl) \
+	  $(call own_check,$(FLOW_DIR)/$$eco/reports/own/clock_report.log,CLOCK_DB=$(FLOW_DIR)/$$eco/6_final.odb QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$$eco openroad -no_init -exit scripts/clock_report.tcl) \
 	done; \
 	exit $$status
+
+# The closure summary, doc/closure.rst, from the sign-off reports and own-check logs of a full
+# sign-off run: make closure-page RUN="run N"
+RUN ?=
+.PHONY: closure-page
+closure-page:
+	test -n "$(RUN)"
+	python3 scripts/closure_page.py --run "$(RUN)" --commit $$(git rev-parse --short HEAD) \
+	  --revision whydah_ecc=build/signoff/whydah_ecc/report.json:$(FLOW_DIR)/reports/own \
+	  --revision whydah_ecc_eco1=build/signoff/whydah_ecc_eco1/report.json:$(FLOW_DIR)/eco1/reports/own \
+	  --revision whydah_ecc_eco=build/signoff/whydah_ecc_eco/report.json:$(FLOW_DIR)/eco2/reports/own \
+	  --output doc/closure.rst

@@ -63,6 +63,20 @@ outputs therefore use the late clock-to-output of the fast corner, and only the 
 stands for the block's early and late spread. The fast model rests on SRAM views characterized at
 -55 C, since the kit has none at -40 C.
 
+Choosing a revision
+-------------------
+
+The ECO revision holds both functional changes: the erasure rule of ECO 1 and the row-pattern
+counter of ECO 2, which is built on ECO 1's database. ECO 1 waits for the format qualification
+team's approval, so the chip should integrate the base until that approval is given. In the base,
+register 0x0B is reserved and reads 0, and a column erases flagged rows only.
+
+The two revisions have the same outline, pins, pin order and clock tree, so a change of revision
+at the chip is a change of the files read and needs no new floorplan. We recommend closing the
+chip's timing against the views of both revisions from the start, because the ECO revision's
+models differ from the base's by the few cells that the ECOs added or resized. The margins of
+each revision are in *Whydah-ECC closure summary*.
+
 Pins and layers
 ---------------
 
