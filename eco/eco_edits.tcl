@@ -199,9 +199,10 @@ proc eco_close_diode_names {freed} {
 
 # Location of a new cell: the mean of the drivers of its inputs and the loads of its outputs
 # that are placed. Cells are taken in the order made, registers and the logic next to the
-# changed inputs first, and twice, so that the second round sees every cell.
+# changed inputs first. The rounds repeat until chains of new cells settle between their placed
+# ends: after two rounds, ECO 1 on run 16 left a gate 200 um from its only load.
 proc eco_place {} {
-  foreach round {1 2} {
+  foreach round {1 2 3 4 5 6 7 8 9 10} {
     foreach inst $::eco_new_cells {
       set xs {}
       set ys {}
@@ -223,7 +224,7 @@ proc eco_place {} {
         }
       }
       if { [llength $xs] == 0 } {
-        if { $round == 2 } {
+        if { $round == 10 } {
           error "eco: [$inst getName] has no placed neighbour"
         }
         continue

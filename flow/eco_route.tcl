@@ -54,10 +54,15 @@ if { $block_edits ne "" } {
 }
 
 # Extracted parasitics, from eco_extract.tcl in a session of its own: extracting here would
-# rewrite the kept wires into a form that the detailed router misreads (DRT-1010). No estimate
-# is made, so a resized cell's nets keep their extracted values, and a new net has no wire
-# (EST-0027). With the placement estimate added, setup that the repair showed met (+0.054 ns)
-# came out at -0.517 ns once routed: a new buffer of size 1 drove 0.26 pF across 700 um.
+# rewrite the kept wires into a form that the detailed router misreads (DRT-1010). The placement
+# estimate goes first and the extracted values over it, so that the kept nets have their
+# extracted values and only the nets that the edits made keep an estimate. Without one, a new
+# net had no wire (EST-0027): ECO 1 on run 16 left a size-1 gate driving 200 um at 6.3 ns of
+# slew, and setup at -10.4 ns, which the repair never saw. The post-route stage of the base flow
+# has no edits and no estimate, so a resized cell's nets keep their extracted values there.
+if { $block_edits ne "" } {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 
@@ -83,6 +88,27 @@ if { $repair } {
     incr unloaded
   }
   puts "eco: $unloaded drivers unloaded"
+
+  # Slew and capacitance of the nets that the edits made or changed. Every other net is held,
+  # so that repair_design leaves the routed block alone. Nets held already (the SRAM inputs)
+  # stay held.
+  if { $block_edits ne "" } {
+    set held_nets {}
+    foreach net [$block getNets] {
+      set key net:[$net getName]
+      if { ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK} && [dict exists $before $key]
+           && [dict get $before $key] eq [lsort [lmap iterm [$net getITerms] {
+             list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]] } {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+    repair_design -verbose
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+    report_slack "eco after design repair"
+  }
 
   # Setup repair only resizes and swaps pins. A new buffer tree needs the global route of a
   # kept net, which this session does not have (RSZ-0074), and a resized cell keeps its
