@@ -43,6 +43,25 @@ proc layout_state {} {
 }
 set before [layout_state]
 
+# Only new and resized cells are legalized. A cell moved under wires that stay would short them.
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set key inst:[$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $::before $key]
+         && [dict get $::before $key] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+
 global_route -start_incremental
 
 # Functional edits: a Tcl file that adds, removes or reconnects cells. A new cell needs a
@@ -51,6 +70,11 @@ if { $block_edits ne "" } {
   puts "eco: edits from $block_edits"
   source $block_edits
   global_connect
+
+  # New cells stand where legalization puts them before the repair estimates their wires. In a
+  # full region it moved some far from their loads: ECO 1 on run 16 then read +0.209 ns at repair
+  # and -1.068 ns extracted, with a gate of size 1 driving 91 fF into its only load.
+  legalize_changed
 }
 
 # Extracted parasitics, from eco_extract.tcl in a session of its own: extracting here would
@@ -130,21 +154,7 @@ if { $repair } {
   report_slack "eco shift after hold repair"
 }
 
-# Only new and resized cells are legalized. A cell moved under wires that stay would short them.
-set locked {}
-foreach inst [$block getInsts] {
-  set key inst:[$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
-       && [dict get $before $key] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed
 
 # Changed cells and nets. A net whose pins changed or moved loses its wire.
 set after [layout_state]
