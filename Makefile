@@ -251,14 +251,26 @@ ECO2_INPUT ?= $(FLOW_DIR)/eco1/6_final.odb
 ECO_THREADS ?= 4
 
 define eco_layout
-$(FLOW_DIR)/$(1)/6_final.odb: $(2) eco/$(1).tcl eco/eco_edits.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+$(FLOW_DIR)/$(1)/6_1_edit.odb: $(2) eco/$(1).tcl eco/eco_edits.tcl flow/eco_route.tcl flow/eco_extract.tcl \
   $(PNR_COMMON) constraints/shift.sdc
 	mkdir -p $(FLOW_DIR)/$(1)/logs
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) EXTRACT_DB=$(2) \
 	  SPEF_PREFIX=$(FLOW_DIR)/$(1)/parasitics/input openroad -no_init -exit flow/eco_extract.tcl \
 	  > $(FLOW_DIR)/$(1)/logs/extract_input.log 2>&1 || { tail -30 $(FLOW_DIR)/$(1)/logs/extract_input.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) ECO_DB=$(2) \
-	  ECO_SPEF=$(FLOW_DIR)/$(1)/parasitics/input ECO_NAME=6_final ECO_EDITS=eco/$(1).tcl \
+	  ECO_SPEF=$(FLOW_DIR)/$(1)/parasitics/input ECO_NAME=6_1_edit ECO_EDITS=eco/$(1).tcl \
+	  openroad -no_init -exit flow/eco_route.tcl > $(FLOW_DIR)/$(1)/logs/6_1_edit.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1)/logs/6_1_edit.log; exit 1; }
+
+# The new cells' wires are only estimated in the edit session, so timing is repaired again on
+# the extracted result: ECO 1 on run 16 read +0.209 ns there and -1.191 ns extracted.
+$(FLOW_DIR)/$(1)/6_final.odb: $(FLOW_DIR)/$(1)/6_1_edit.odb
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \
+	  EXTRACT_DB=$(FLOW_DIR)/$(1)/6_1_edit.odb SPEF_PREFIX=$(FLOW_DIR)/$(1)/parasitics/edit \
+	  openroad -no_init -exit flow/eco_extract.tcl > $(FLOW_DIR)/$(1)/logs/extract_edit.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1)/logs/extract_edit.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \
+	  ECO_DB=$(FLOW_DIR)/$(1)/6_1_edit.odb ECO_SPEF=$(FLOW_DIR)/$(1)/parasitics/edit ECO_NAME=6_final \
 	  openroad -no_init -exit flow/eco_route.tcl > $(FLOW_DIR)/$(1)/logs/6_final.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1)/logs/6_final.log; exit 1; }
 
