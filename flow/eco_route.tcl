@@ -71,9 +71,9 @@ if { $block_edits ne "" } {
   source $block_edits
   global_connect
 
-  # New cells stand where legalization puts them before the repair estimates their wires. In a
-  # full region it moved some far from their loads: ECO 1 on run 16 then read +0.209 ns at repair
-  # and -1.068 ns extracted, with a gate of size 1 driving 91 fF into its only load.
+  # New cells stand where legalization puts them before the repair estimates their wires. The
+  # estimate still reads short of the routes: the timing repair after extraction (make eco1,
+  # make eco2) closes the difference.
   legalize_changed
 }
 
