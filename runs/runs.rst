@@ -191,3 +191,13 @@ stage does not give.
      - -
      - -
      - 17_post_route_stage.rst
+   * - 19
+     - run 16's database, ECO 1 with the repair session after extraction (4 threads)
+     - -
+     - +0.064
+     - 0
+     - +0.237 / +0.058
+     - -
+     - -
+     - -
+     - 19_eco1_on_run16.rst
