@@ -1,5 +1,5 @@
-Run 19: ECO 1 on run 16's database
-==================================
+Run 19: ECO 1 and ECO 2 on run 16's database
+============================================
 
 ECO 1 (the erasure rule) was taken three times through ``make eco1`` on run 16's final database,
 on 4 threads, while run 18 routed. Run 16 is not the release base, since its outline misses the
@@ -77,3 +77,49 @@ The goal of at most 300 moved cells passes. Run 16's one setup miss of the base 
 since the repair session's margin of 0.2 ns reached it. Equivalence, the scan shift, clock leaves,
 DRC, LVS and IR drop were not run on the third attempt's result. Its goals check also stopped on
 two figures that only a full run measures (bench_set_cycles, die_area_um2).
+
+ECO 2 on that result
+--------------------
+
+ECO 2 (the row-pattern counter) then ran on the third attempt's ECO 1 with both sessions: 26.2
+minutes for the edits and 10.4 for the repair, each clean of router violations and antennas.
+The edit session's repair got setup from -0.984 to -0.119 ns by resizing 84 cells, and the
+extracted result read -2.591 ns. The repair session resized 24 cells and reached only -1.322 ns.
+Sign-off (``--only slack,electrical,frozen,goals,equiv,structure,placement,routing,antenna``):
+
+.. code-block:: text
+
+   PASS  structure, placement, antenna, equiv, frozen
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 5 pins over; worst u_csr_bridge/eco2_2204_/A 4.027 ns
+         (at most 2.507), wire4317/A 4.017 ns (at most 2.507)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.86298 ns (at least 0), u_axis_out/row_q[1]$_DFFE_PN0P_/Q
+         to u_csr_bridge/g_counter[0].u_count/g_leaf[1].leaf_q[6]$_DFFE_PN0P_/D; 45 of 11878
+         endpoints miss, by 19.23 ns in all
+
+The counter's event starts at u_axis_out on the east edge and ends at the register file's counter
+leaves and their clock gate, across the die. Resizing cannot make that distance, and the repair
+sessions do not buffer. This stays open. Two ways are left: buffering in the edit session for
+the new nets (the resizer's buffering needs a global route of each net it touches, which the
+edit session has only for the changed ones), or a register on the event at the source, which
+changes ECO 2's RTL patch and the interface's statement of when the count moves.
+
+Sign-off counted 962 cells added, 343 removed, 86 resized and 49 moved over both ECOs, against
+the goal of at most 300 moved. ``make eco-checks`` on both results passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO 1
+     - ECO 2
+   * - scan shift through every chain
+     - 8 chains, 983 bits
+     - 8 chains, 995 bits
+   * - largest clock leaf, col_decoder / csr_bridge (at most 8)
+     - 6 / 6
+     - 6 / 7
+   * - core_clk insertion delay and skew, extracted (own report)
+     - 2.697 / 0.556 ns
+     - 2.698 / 0.556 ns

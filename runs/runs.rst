@@ -192,10 +192,10 @@ stage does not give.
      - -
      - 17_post_route_stage.rst
    * - 19
-     - run 16's database, ECO 1 with the repair session after extraction (4 threads)
+     - run 16's database, ECO 1 with the repair session after extraction, then ECO 2 (4 threads)
      - -
-     - +0.064
-     - 0
+     - +0.064 (ECO 1), -0.863 (ECO 2)
+     - 0 (ECO 1), -19.23 (ECO 2)
      - +0.237 / +0.058
      - -
      - -
