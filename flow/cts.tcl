@@ -439,6 +439,47 @@ foreach net [$block getNets] {
 }
 puts "clock leaves split: $split_leaves"
 
+# The tree builder places each leaf buffer at a branch point of its own topology, which on a
+# gated tree can lie far from the registers it drives: in run 16 four registers of Forney's read
+# clock hung on 700 um of wire from their buffer and saw 214 ps of clock slew at the typical
+# corner. A leaf buffer more than 60 um from the centroid of its registers moves to it, so the
+# long wire runs between buffers and each register sees a short one. Balancing below follows.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set driver $inst
+    } elseif { [string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
+      lappend registers $inst
+    }
+  }
+  if { $driver eq "" || [llength $registers] == 0 || ![string match clkbuf_* [$driver getName]]
+       || [$driver getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+  }
+  set cx [expr { $sx / [llength $registers] }]
+  set cy [expr { $sy / [llength $registers] }]
+  lassign [$driver getLocation] dx dy
+  if { abs($cx - $dx) + abs($cy - $dy) > [ord::microns_to_dbu 60] } {
+    $driver setLocation $cx $cy
+    incr moved_leaves
+  }
+}
+puts "clock leaf buffers moved to their registers: $moved_leaves"
+
 # Registers below a net, through tree buffers and clock gates
 proc leaf_pins {net} {
   set found {}
