@@ -191,6 +191,16 @@ stage does not give.
      - -
      - -
      - 17_post_route_stage.rst
+   * - 18
+     - e30f16b, flow of 843ad8e (frozen outline, leaf buffers at their registers), GDS and full sign-off
+     - 49,095
+     - +0.029
+     - 0
+     - +0.204 / +0.023
+     - 0
+     - see record
+     - 0.792
+     - 18_fixed_outline.rst
    * - 19
      - run 16's database, ECO 1 with the repair session after extraction, then ECO 2 (4 threads)
      - -
