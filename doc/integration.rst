@@ -44,12 +44,13 @@ named like the base's below, with whydah_ecc_eco in place of whydah_ecc.
 Built views lie in build/views/whydah_ecc/ (and build/views/whydah_ecc_eco/). ``make
 views-update`` and ``make views-eco-update`` copy the LEF and both Liberty files into views/, and
 sign-off holds each committed copy equal to the rebuilt one. The views in views/ are those of
-run 14's final database, and they must be written again whenever the final database changes.
+run 18's final database, and they must be written again whenever the final database changes.
 
 The parasitics are extracted as sign-off extracts them: OpenRCX with the kit's nominal rules and
 the via resistances of the technology LEF, with capacitance scaled by 1.12 at the slow corner and
-0.88 at the fast one. On run 14 both files equalled sign-off's own, line for line. The names in the
-netlist are flat and hold '/', so the SPEF divides hierarchy with '|'.
+0.88 at the fast one. On run 14 both files equalled sign-off's own, line for line. Run 18's files
+were not compared with sign-off's. The names in the netlist are flat and hold '/', so the SPEF
+divides hierarchy with '|'.
 
 Each timing model is written by write_timing_model in an OpenROAD session that holds only that
 corner's libraries and SPEF, from the functional constraints with the clock tree propagated. Two
@@ -111,10 +112,10 @@ The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole block, so the 
 pin from outside the edge. TopMetal2 is used nowhere in the block and is free for the chip's
 routing and grid above it. VDD and VSS are TopMetal1 stripes (see Power).
 
-At the slow corner the functional inputs load the chip's driver with 4.2 to 19.7 fF (core_clk the
-most). Two test inputs are much heavier, because they reach their loads without a buffer: test_mode
-with 560 fF and scan_in[7] with 442 fF. Both are static in each mode, but the chip should drive them
-with a strong buffer.
+In run 18's slow model the functional inputs load the chip's driver with 3.8 to 19.6 fF (core_clk
+the most). Two test inputs are much heavier, because they reach their loads without a buffer:
+scan_in[7] with 465 fF and test_mode with 454 fF. Both are static in each mode, but the chip
+should drive them with a strong buffer.
 
 Clocks
 ------
@@ -130,7 +131,7 @@ give each clock's insertion delay as clock tree path arcs on its pin, from the e
 clock pin) to the latest register. The port budgets count from the mean arrival at the block's
 registers, which sign-off measures with the port driver and the 5% derates included.
 
-.. list-table:: Insertion delay in the views (run 14), ns
+.. list-table:: Insertion delay in run 18's views, ns
    :header-rows: 1
    :widths: 16 14 22 22 26
 
@@ -138,39 +139,45 @@ registers, which sign-off measures with the port driver and the 5% derates inclu
      - corner
      - earliest sink
      - latest register
-     - mean register arrival
+     - mean register arrival (run 14)
    * - core_clk
      - slow
-     - 2.100
-     - 2.756
+     - 2.018
+     - 2.698
      - 2.603
    * - core_clk
      - fast
-     - 0.924
+     - 0.896
      - 1.189
      - 1.124
    * - reg_clk
      - slow
-     - 0.393
-     - 0.409
+     - 0.395
+     - 0.405
      - 0.448
    * - reg_clk
      - fast
-     - 0.169
-     - 0.177
+     - 0.170
+     - 0.176
      - 0.189
+
+The earliest sink and latest register are the rising clock tree path arcs of run 18's models. The
+views do not give the mean register arrival, so the last column keeps run 14's figures. It was not
+measured on run 18.
 
 The chip balances to the block by clocking the block's pin earlier than its own registers that
 exchange data with the block, by the block's insertion delay. OpenROAD's clock_tree_synthesis
 reads the clock tree path arcs of a macro and does this by default (-no_insertion_delay turns it
 off). The port budgets below hold when the chip's registers see the edge at the block's mean
 register arrival. A tree that balances to another point in the range moves every budget by the
-difference, up to 0.5 ns at the slow corner, which the chip must take from its own side.
+difference, which was up to 0.5 ns at the slow corner on run 14, and the chip must take it from its
+own side.
 
 In the chip's timing the model's arcs count from the block's clock pin and contain the insertion
-delay. A clock-to-output of 3.146 ns at the slow corner (m_axis_tdata[0]) is therefore about 0.54 ns
-after the block's mean register arrival. With ideal clocks OpenSTA takes the clock tree path out of
-the arcs again, and a report shows it as macro clock tree delay.
+delay. A clock-to-output of 2.993 ns at the slow corner (m_axis_tdata[0] in run 18's model) is
+therefore only 0.30 ns after the same model's latest register arrival (2.698 ns). With ideal
+clocks OpenSTA takes the clock tree path out of the arcs again, and a report shows it as macro
+clock tree delay.
 
 Resets
 ------
@@ -185,10 +192,10 @@ that meet a reset.
 
 In functional mode each reset pin reaches only its own synchronizer, and the block's constraints
 bound that path by one core cycle (8.68 ns, as a maximum delay) rather than timing it against a
-clock. The arcs that the models give core_rst_n and reg_rst_n (setup 4.641 ns and 1.438 ns at the
-slow corner) are those of test mode, in which the reset pins reach the flops directly. In
-functional mode the chip may time its reset against these arcs, which is pessimistic, or bound it as
-the block does.
+clock. The arcs that the models give core_rst_n and reg_rst_n (setup 4.099 ns and 0.964 ns at the
+slow corner in run 18's models) are those of test mode, in which the reset pins reach the flops
+directly. In functional mode the chip may time its reset against these arcs, which is pessimistic,
+or bound it as the block does.
 
 Port timing
 -----------
@@ -236,7 +243,7 @@ the skid buffer's enables), and every functional output comes straight from a fl
 ``make views-check`` reads the LEF and both models in OpenROAD as the chip would, and times every
 port of the table through the models, in a wrapper netlist (tests/cases/views/views_top.v) that
 puts one chip register in front of rc_valid and one behind m_axis_tvalid. The clocks are ideal and
-carry the uncertainty and derates of the block's own constraints. On run 14's views the worst slacks
+carry the uncertainty and derates of the block's own constraints. On run 18's views the worst slacks
 through the models were these.
 
 .. list-table::
@@ -250,26 +257,26 @@ through the models were these.
      - worst ports
    * - func
      - slow
-     - 2.000
-     - 0.425
-     - m_axis_tready, csr_rdata[24]
+     - 1.889
+     - 0.420
+     - m_axis_tready, csr_rdata[20]
    * - func
      - fast
-     - 3.318
-     - 0.147
-     - m_axis_tready, csr_rdata[24]
+     - 3.272
+     - 0.144
+     - m_axis_tready, csr_rdata[20]
    * - shift
      - slow
-     - 4.410
-     - 0.425
-     - scan_en, csr_rdata[24]
+     - 4.556
+     - 0.420
+     - scan_en, csr_rdata[20]
    * - shift
      - fast
-     - 6.620
-     - 0.147
-     - scan_en, csr_rdata[24]
+     - 6.589
+     - 0.144
+     - scan_en, csr_rdata[20]
 
-.. list-table:: Some arcs of run 14's models, ns (rising clock edge, 1 fF load)
+.. list-table:: Some arcs of run 18's models, ns (rising clock edge, rising output or input, 1 fF load)
    :header-rows: 1
    :widths: 24 26 25 25
 
@@ -279,32 +286,35 @@ through the models were these.
      - fast
    * - m_axis_tvalid
      - clock-to-output
-     - 3.384
-     - 1.423
+     - 3.263
+     - 1.386
    * - m_axis_tdata[0]
      - clock-to-output
-     - 3.146
-     - 1.340
+     - 2.993
+     - 1.291
    * - csr_ack
      - clock-to-output (reg_clk)
-     - 1.009
-     - 0.420
+     - 1.045
+     - 0.430
    * - scan_out[0]
      - clock-to-output
-     - 3.364
-     - 1.440
+     - 3.325
+     - 1.406
    * - rc_hard[0]
      - setup, hold
-     - -1.784, 1.862
-     - -0.806, 0.836
+     - -1.533, 1.610
+     - -0.683, 0.712
    * - m_axis_tready
      - setup
-     - -0.177
-     - -0.193
+     - 0.147
+     - -0.081
    * - csr_wdata[0]
      - setup (reg_clk)
-     - 0.176
-     - 0.062
+     - 0.168
+     - 0.059
+
+Each figure is the first entry of the arc's rising table (cell_rise for an output, rise_constraint
+for an input). The falling tables differ from these by less than 0.1 ns either way.
 
 Power
 -----
@@ -370,8 +380,8 @@ Test
 Full scan has eight chains of 981 flops, seven on core_clk and one on reg_clk, each from
 scan_in[i] to scan_out[i]. In shift mode scan_en and test_mode are high and both clocks run at
 25 MHz. scan_en opens every clock gate. Each scan_out is the AND of scan_en and its chain's last
-flop, so it is held at 0 while scan_en is low, and the models give it an arc from scan_en (1.731 ns
-for scan_out[0] at the slow corner) beside its clock arc. With test_mode high, both reset pins drive
-the flops directly, bypassing their synchronizers, and the tester holds them inactive while it
-shifts. In functional mode the chip holds scan_en, test_mode and scan_in low. The SRAMs' BIST ports
-are tied off, so memory test runs through the functional ports.
+flop, so it is held at 0 while scan_en is low, and the models give it an arc from scan_en (1.677 ns
+for scan_out[0] at the slow corner in run 18's model) beside its clock arc. With test_mode high,
+both reset pins drive the flops directly, bypassing their synchronizers, and the tester holds them
+inactive while it shifts. In functional mode the chip holds scan_en, test_mode and scan_in low. The
+SRAMs' BIST ports are tied off, so memory test runs through the functional ports.
