@@ -378,8 +378,8 @@ Test
 ----
 
 Full scan has eight chains, each from scan_in[i] to scan_out[i]: seven on core_clk of 726 or 727
-flops and one on reg_clk of 80 flops (run 18). In shift mode scan_en and test_mode are high and both clocks run at
-25 MHz. scan_en opens every clock gate. Each scan_out is the AND of scan_en and its chain's last
+flops and one on reg_clk of 80 flops (run 18). In shift mode scan_en and test_mode are high and
+both clocks run at 25 MHz. scan_en opens every clock gate. Each scan_out is the AND of scan_en and its chain's last
 flop, so it is held at 0 while scan_en is low, and the models give it an arc from scan_en (1.677 ns
 for scan_out[0] at the slow corner in run 18's model) beside its clock arc. With test_mode high,
 both reset pins drive the flops directly, bypassing their synchronizers, and the tester holds them
