@@ -352,7 +352,7 @@ budget). Sign-off feeds the block at exactly those crossings, with the first VDD
 the die's south edge. That gives 686 points on VDD and 666 on VSS in
 ``signoff/whydah_ecc.sources.toml``, which ``make ir-sources`` writes from the power grid.
 
-.. list-table:: Static IR drop on run 14's final database, fed at the crossings
+.. list-table:: Static IR drop on run 18's final database, fed at the crossings
    :header-rows: 1
    :widths: 16 16 18 50
 
@@ -361,15 +361,16 @@ the die's south edge. That gives 686 points on VDD and 666 on VSS in
      - limit
      - worst point
    * - VDD
-     - 0.061% (0.734 mV)
+     - 0.051% (0.611 mV)
      - 3%
-     - clock-tree buffer at (1108.3, 438.9) um, in the gap between u_rel1 and u_csyn_lo0
+     - clkbuf_1_0_0_u_csyn_lo0/b_rdata_clk, a clock-tree buffer at (1385.2, 340.7) um beside u_csyn_lo0
    * - VSS
-     - 0.080% (0.960 mV)
+     - 0.059% (0.702 mV)
      - 3%
-     - clock tap buffers of band S at (1516.0, 343.7) um, just below u_csyn_lo0
+     - clock_pad12654, a clock delay cell at (1434.9, 343.7) um beside u_csyn_lo0
 
-Fed along the whole length of every strap, the same database gave 0.061% and 0.079%, so the
+Run 14's database read 0.061% and 0.080% fed the same way.
+Fed along the whole length of every strap, run 14's database gave 0.061% and 0.079%, so the
 TopMetal1 straps carry almost none of the drop. The worst cells are strong clock buffers next to
 the macros of row 4, the drop is local to the rails and via stacks there, and a chip grid at
 another height or phase should change it little.

@@ -42,7 +42,22 @@ database, before the full run:
    goals   die_area_um2 5.1892e+06 (between 5.189e+06 and 5.1894e+06)
 
 Slack, clocks and goals failed there only on their pending rows, which no longer matched anything
-and came off. The own checks on the same database:
+and came off. The views were then rebuilt from this database and committed, and the full run
+``signoff run signoff/whydah_ecc.toml --record`` (10 cores, 57 minutes, DRC the longest at 3,350 s)
+passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed (ran 862 KLayout rules, 0 markers)
+   PASS  lvs          12 of 12 items passed
+   PASS  ir           drop/VDD 0.050917 %, drop/VSS 0.0585 % (at most 3)
+   PASS  power        53.34 mW on the workload run at the typical corner
+   figures: bench_set_cycles=7680 synth_cells=37940 die_area_um2=5.1892e+06 setup_slack_ns=0.029432
+            hold_slack_ns=0.022835 timed_endpoints=34040
+   SIGNOFF PASS whydah_ecc: 30 passed; not applicable: frozen, levels, faults, record
+
+The DRC treats the kit's SRAMs as black boxes and did not check density. The own checks on the
+same database:
 
 .. code-block:: text
 

@@ -198,7 +198,7 @@ stage does not give.
      - 0
      - +0.204 / +0.023
      - 0
-     - see record
+     - 0
      - 0.792
      - 18_fixed_outline.rst
    * - 19
