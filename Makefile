@@ -168,20 +168,33 @@ own-checks: $(FLOW_DIR)/6_final.odb
 
 # Full sign-off from a clean checkout: every stage of the base to GDS, both ECO stages on it, the
 # views of the base and the ECO revision, our own checks on each database, then the command on the
-# base, ECO 1 and the ECO revision. It compares the committed views with the built ones. Every step
-# runs even when one before it fails, and the target fails if any did.
+# base, ECO 1 and the ECO revision. It compares the committed views with the built ones. Each
+# revision's steps run as soon as its database is built, beside the layout of the next one, up to
+# SIGNOFF_JOBS at once. Every step runs even when another fails, and the target fails if any did.
 SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco
+SIGNOFF_JOBS ?= 3
 
-.PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES) $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gds \
-  $(FLOW_DIR)/eco1/1_synth.v $(FLOW_DIR)/eco2/1_synth.v $(whydah_ecc_eco_FILES)
+.PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+signoff:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-steps
+
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
+signoff-whydah_ecc: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/whydah_ecc.toml || status=1; \
+	exit $$status
+
+signoff-whydah_ecc_eco1: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
+	signoff run signoff/whydah_ecc_eco1.toml
+
+signoff-whydah_ecc_eco: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gds $(FLOW_DIR)/eco2/1_synth.v \
+  $(whydah_ecc_eco_FILES)
+	status=0; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views-eco-check || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml || status=1; \
-	done; \
+	signoff run signoff/whydah_ecc_eco.toml || status=1; \
 	exit $$status
 
 # ECO revisions

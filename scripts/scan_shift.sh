@@ -49,7 +49,12 @@ if [ -z "$input" ] || [ ! -f "$input" ]; then
   exit 2
 fi
 
-name=$(basename "${input%.*}")
+# A folder of its own for each database, so that the base's and the ECOs' 6_final can shift at
+# the same time: build/flow/eco1/6_final.odb works in build/scan/eco1_6_final
+name=${input%.*}
+name=${name#build/flow/}
+name=${name#build/scan/}
+name=${name//\//_}
 work=$scan_dir/$name
 mkdir -p "$work"
 
