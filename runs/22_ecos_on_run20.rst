@@ -58,7 +58,16 @@ only ``record``, because runs/signoff.csv had no rows for whydah_ecc_eco1 yet:
    ERROR record   runs/signoff.csv has no row for whydah_ecc_eco1: run once with --record, and commit it
    SIGNOFF FAIL whydah_ecc_eco1 (not signed off): 30 passed; failed: record
 
-The same configuration then ran again with ``--record``.
+The same configuration then ran again with ``--record``. That run was stopped with the session
+before it ended, and was made again in the next session on the same database, beside a clean
+build on 8 threads (66 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3964 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... setup_slack_ns=0.10889 hold_slack_ns=0.062075 timed_endpoints=34040 ...
+   SIGNOFF PASS whydah_ecc_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Sign-off of the ECO revision
 ----------------------------
@@ -132,6 +141,5 @@ committed, passed every check and matched the record:
    SIGNOFF PASS whydah_ecc_eco: 32 passed; not applicable: levels, faults
 
 As for the base, the record run before it ran the kit's extra rules (862 in all) on the same GDS
-with 0 markers, and density was checked in neither run. ECO 1's ``--record`` run was started
-after its plain run and had not ended when this record was written, so runs/signoff.csv has no
-rows for whydah_ecc_eco1 and its sign-off still fails on ``record`` alone.
+with 0 markers, and density was checked in neither run. ECO 1's rows of runs/signoff.csv came from
+its ``--record`` run above.

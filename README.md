@@ -205,7 +205,7 @@ ECOs through this on run 20's final database:
 | existing cells moved (at most 300) | 13 | 17 |
 | DRC, LVS, IR drop VDD / VSS | 0 markers, clean, 0.048% / 0.057% | 0 markers, clean, 0.048% / 0.057% |
 | scan shift, largest clock leaf, insertion / skew | pass (983 bits), 6, 2.761 / 0.488 ns | pass (994 bits), 7, 2.770 / 0.491 ns |
-| sign-off verdict | every check passes but record (see below) | SIGNOFF PASS whydah_ecc_eco, with `--record` |
+| sign-off verdict | SIGNOFF PASS whydah_ecc_eco1, with `--record` | SIGNOFF PASS whydah_ecc_eco, with `--record` |
 
 ECO 1 changes only col_erasure's phase-two mask and adds no register. ECO 2 adds the 16 flops of
 ROWS_PATTERN on leaves of the status counters, which the frozen tree keeps, and they join the
@@ -224,8 +224,8 @@ Release 1.0 is this commit of main, with two revisions:
 Both release runs compared their figures with runs/signoff.csv, which the `--record` runs before
 them wrote on the same databases. The release runs leave the kit's extra DRC rules out at this
 size, and the record runs ran them (862 rules, 0 markers on both). Density was not checked. ECO 1
-alone (whydah_ecc_eco1) passes every check but `record`, since it has no rows in runs/signoff.csv
-yet.
+alone (whydah_ecc_eco1) gives SIGNOFF PASS in its `--record` run on run 22's database, which
+wrote its rows of runs/signoff.csv; no `--release` run was made for it.
 
 The databases were built stage by stage: run 18's stages to detailed routing, then the post-route
 stage, finish and GDS again for run 20, then both ECO stages. One `make signoff` from a clean
