@@ -231,3 +231,23 @@ stage does not give.
      - 0
      - -
      - 21_eco2_edit_session.rst
+   * - 22
+     - run 20's final database, ECO 1 then ECO 2 with the repair session after extraction, GDS and full sign-off of both (8 threads)
+     - 49,739 (ECO revision)
+     - +0.109 (ECO 1), +0.205 (ECO 2)
+     - 0
+     - +0.196 / +0.061 (ECO revision)
+     - -
+     - 0
+     - 0.796 (ECO 1), 0.799 (ECO revision)
+     - 22_ecos_on_run20.rst
+   * - 23
+     - 465e83c from a clean checkout, ``make signoff``, stopped in detailed routing (8 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23_clean_checkout.rst

@@ -22,8 +22,11 @@ extracted tree. On run 20, `signoff run signoff/whydah_ecc.toml --record` gives 
 whydah_ecc, and our own checks pass on the same database (clock skew 0.486 ns, insertion 2.756 ns).
 Run 22 built both ECOs on it, and the ECO revision gives SIGNOFF PASS for whydah_ecc_eco. Both
 revisions pass `signoff run --release` (release 1.0, below). The sign-off that the project's
-requirements define is one `make signoff` from a clean checkout, and that single run has not been
-made: the databases were built stage by stage with the committed flow. This is one level, so the
+requirements define is one `make signoff` from a clean checkout, and that run has not ended: the
+databases above were built stage by stage with the committed flow. Run 23 started it on an empty
+build folder and reached detailed routing, with every stage before it equal to runs 18 and 20
+(runs/23_clean_checkout.rst); it goes on from those stages. Until it ends, the block is signed off
+only on the stage-by-stage build. This is one level, so the
 flat timing that signoff reports is the block's own.
 
 ## Targets and results
@@ -133,7 +136,7 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make ir-sources` | sign-off's IR feed points at the chip's TopMetal2 straps, from the power grid |
 | `make mutant-proofs`, `make mutant-proofs-test` | proofs of three surviving mutants, and their broken variants |
 | `make eco1`, `make eco2`, `make eco-checks` | the ECO layouts on the routed base, and the scan shift, clock leaves and clock report on both |
-| `make signoff` | every stage to GDS, both ECO stages, the views of both revisions, our own checks, then sign-off on the base, ECO 1 and the ECO revision |
+| `make signoff` | every stage to GDS, both ECO stages, the views of both revisions, our own checks, and sign-off on the base, ECO 1 and the ECO revision, each revision's as soon as its database is built (`SIGNOFF_JOBS`, 3) |
 | `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make eco1-src`, `make eco2-src` | the patched copies of ECO 1 alone and of the ECO revision, with their cases, in build/eco1 and build/eco2 |
@@ -228,8 +231,11 @@ alone (whydah_ecc_eco1) gives SIGNOFF PASS in its `--record` run on run 22's dat
 wrote its rows of runs/signoff.csv; no `--release` run was made for it.
 
 The databases were built stage by stage: run 18's stages to detailed routing, then the post-route
-stage, finish and GDS again for run 20, then both ECO stages. One `make signoff` from a clean
-checkout, which rebuilds all of it in a single run, has not been run. Our own checks passed on
+stage, finish and GDS again for run 20, then both ECO stages. `make signoff` from a clean
+checkout, which rebuilds all of it, has not ended. Run 23 rebuilt synthesis to global route from
+an empty build folder, with the same results as run 18 (the same files through the clock tree,
+the same DEF and route guides at global route), and was stopped in detailed routing; at its speed the base alone
+takes about 7 hours, so the run goes on from the stages it kept. Our own checks passed on
 each database as listed above, and the chip integration notes describe the views of run 20.
 
 ## Layout of the repository
