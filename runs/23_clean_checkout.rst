@@ -1,12 +1,12 @@
-Run 23: make signoff from a clean checkout, first part
-======================================================
+Run 23: make signoff from a clean checkout, ended in detailed routing
+=====================================================================
 
 Run 23 is ``make signoff`` on a fresh clone of main at commit 465e83c, with an empty build folder,
-on 8 threads (``NUM_CORES=8 ECO_THREADS=8``, the defaults). It started at 09:23 and was stopped
-with the session at 15:10, during the detailed router's second antenna round. The run is to go
-on in the same build folder from a clean checkout of main: each stage runs again only when the
-content of its inputs changes, so the stages below stand, and the detailed route starts again
-from ``5_1_grt.odb``.
+on 8 threads (``NUM_CORES=8 ECO_THREADS=8``, the defaults). It started at 09:23 and ended at about
+14:10, when its machine was shut down during the detailed router's second antenna round. The
+build folder and the log went with the machine, so the run could not go on from its stages; run
+24 starts again from an empty build folder on a new machine. The figures below were read from the
+log before the shutdown.
 
 Stages reached
 --------------
@@ -39,7 +39,7 @@ Stages reached
        longer); the DEF written from each (cells, places, nets, pins) and every net's route guides
        are the same, and so is the timing session's log, times aside
    * - detailed route
-     - stopped after 5 h 10 min
+     - ended after about 4 h 10 min
      - first pass 1 h 36 min (run 18: 1 h 12 min), first antenna round 88 diodes as in run 18;
        every violation count that the router printed up to the stop equals run 18's, iteration for
        iteration
@@ -56,8 +56,8 @@ took 36 min 40 s for an iteration on one thread that took 21 min 40 s in run 18,
 slower per thread than run 18's. At run 18's speed the base needs about 5 hours from an empty
 folder (detailed route 3 h 40 min, post-route stage 64 min), and at run 23's about 7 hours. With
 the ECO stages (about 1.5 hours) and the ECO revision's sign-off (about 1 hour) after it, one
-uninterrupted ``make signoff`` does not fit in one working session on this machine, so the run
-goes on in the next session from the stages it kept.
+uninterrupted ``make signoff`` takes longer than one working session on a host of run 23's
+speed.
 
 ``make signoff`` runs each revision's own checks and sign-off as soon as its database is built
 (commit e2de70f), so the base's and ECO 1's sign-off no longer wait for ECO 2.

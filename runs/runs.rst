@@ -242,7 +242,7 @@ stage does not give.
      - 0.796 (ECO 1), 0.799 (ECO revision)
      - 22_ecos_on_run20.rst
    * - 23
-     - 465e83c from a clean checkout, ``make signoff``, stopped in detailed routing (8 threads)
+     - 465e83c from a clean checkout, ``make signoff``, ended by a machine shutdown in detailed routing (8 threads)
      - -
      - -
      - -
