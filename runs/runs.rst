@@ -251,3 +251,13 @@ stage does not give.
      - -
      - -
      - 23_clean_checkout.rst
+   * - 24
+     - 3982fb9 from a clean checkout, ``make signoff``, stopped in the post-route stage after detailed routing (8 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 (detailed route)
+     - -
+     - 24_clean_checkout.rst

@@ -25,9 +25,12 @@ revisions pass `signoff run --release` (release 1.0, below). The sign-off that t
 requirements define is one `make signoff` from a clean checkout, and that run has not ended: the
 databases above were built stage by stage with the committed flow. Run 23 started it on an empty
 build folder and reached detailed routing, with every stage before it equal to runs 18 and 20
-(runs/23_clean_checkout.rst); it goes on from those stages. Until it ends, the block is signed off
-only on the stage-by-stage build. This is one level, so the
-flat timing that signoff reports is the block's own.
+(runs/23_clean_checkout.rst), and ended when its machine was shut down, taking the build folder
+with it. Run 24 started it again on an empty build folder, routed the base with 0 router
+violations and 0 antennas, and was stopped in the post-route stage (runs/24_clean_checkout.rst);
+it goes on from its stages where its build folder is kept. Until it ends, the block is signed
+off only on the stage-by-stage build. This is one level, so the flat timing that signoff reports
+is the block's own.
 
 ## Targets and results
 
@@ -234,8 +237,10 @@ The databases were built stage by stage: run 18's stages to detailed routing, th
 stage, finish and GDS again for run 20, then both ECO stages. `make signoff` from a clean
 checkout, which rebuilds all of it, has not ended. Run 23 rebuilt synthesis to global route from
 an empty build folder, with the same results as run 18 (the same files through the clock tree,
-the same DEF and route guides at global route), and was stopped in detailed routing; at its speed the base alone
-takes about 7 hours, so the run goes on from the stages it kept. Our own checks passed on
+the same DEF and route guides at global route), and ended in detailed routing when its machine
+was shut down. Run 24 started again from an empty build folder and was stopped in the post-route stage, after
+detailed routing. The base alone takes about 6.5 hours from an empty folder on run 24's machine, the ECO stages and sign-off runs
+about 2.5 more, so the run goes on from the stages it kept. Our own checks passed on
 each database as listed above, and the chip integration notes describe the views of run 20.
 
 ## Layout of the repository
