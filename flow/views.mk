@@ -30,9 +30,11 @@ $$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/$(1)_%.spef $$($(1)_DIR)/$(1).odb flow/vie
 	$$(call views_run,VIEWS_DIR=$$($(1)_DIR) VIEWS_NAME=$(1) VIEWS_TARGET=$(2) VIEWS_CORNER=$$*,flow/views_timing.tcl,$$($(1)_DIR)/timing_$$*.log)
 
 $$($(1)_DIR)/$(1)_%.sdc: constraints/%.sdc
+	mkdir -p $$(@D)
 	cp $$< $$@
 
 $$($(1)_DIR)/$(1).gds: $(4)
+	mkdir -p $$(@D)
 	cp $$< $$@
 
 # LEF and Liberty read back as the chip reads them, one session for each mode and corner
