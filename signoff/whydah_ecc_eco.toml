@@ -1,5 +1,5 @@
 # ECO revision (erasure rule and row-pattern counter), on the copy that make eco2-src builds
-include = "signoff/whydah_ecc.limits.toml"
+include = ["signoff/whydah_ecc.limits.toml", "signoff/whydah_ecc.sources.toml"]
 design = "build/eco2/design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # Revision with ECO 1 (erasure rule), on the copy that make eco1-src builds
-include = "signoff/whydah_ecc.limits.toml"
+include = ["signoff/whydah_ecc.limits.toml", "signoff/whydah_ecc.sources.toml"]
 design = "build/eco1/design.json"
 patience = 4
 
