@@ -303,7 +303,9 @@ def views_check(path, text):
         if found:
             value, port, mode, corner = min(found)
             figures.append(f"worst port {kind} slack through the views {value:.3f} ns at {literal(port)} ({mode}, {corner})")
-    for corner, low, high in re.findall(r"^(slow|fast) core_clk insertion delay ([\d.]+) to ([\d.]+) ns$", text, re.M):
+    # The log holds the check's summary twice when make built the views in the same step
+    insertions = re.findall(r"^(slow|fast) core_clk insertion delay ([\d.]+) to ([\d.]+) ns$", text, re.M)
+    for corner, low, high in dict.fromkeys(insertions):
         figures.append(f"core_clk insertion delay {low} to {high} ns in the {corner} view")
     return ("FAIL" if failures else "PASS"), ", ".join(figures + failures[:2])
 
