@@ -252,12 +252,12 @@ stage does not give.
      - -
      - 23_clean_checkout.rst
    * - 24
-     - 3982fb9 from a clean checkout, ``make signoff``, stopped in the post-route stage after detailed routing (8 threads)
+     - 3982fb9, then 51b93f7 and ba2e923, from a clean checkout, ``make signoff`` in four invocations on one build folder: base, both ECOs, views, own checks and full sign-off of all three configurations (8 threads); record and release runs
+     - 49,103 (base), 49,739 (ECO revision)
+     - +0.017 (base), +0.109 (ECO 1), +0.205 (ECO revision)
+     - 0
+     - +0.204 / +0.063 (base), +0.196 / +0.061 (ECO revision)
      - -
-     - -
-     - -
-     - -
-     - -
-     - 0 (detailed route)
-     - -
+     - 0
+     - 0.793 (base), 0.799 (ECO revision)
      - 24_clean_checkout.rst

@@ -8,7 +8,8 @@ flat block on IHP SG13G2 at 115.2 MHz with 15 SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run 20, drawn from its GDS by `scripts/layout_picture.py` (`make picture`).
+The routed layout of run 24, drawn from its GDS by `scripts/layout_picture.py` (`make picture`); run
+20's GDS gave the same picture, byte for byte.
 The data macros stand in two rows in the upper half, with band N above them and band M below, the
 row buffers and reliability and syndrome banks in the two rows below band M, and band S at the
 bottom. The channels beside the data macros carry wires only.
@@ -18,28 +19,28 @@ core of 2,755.68 by 1,837.08 um (5,062,405 um2) at 46% utilization. One change f
 14's setup report as its reason: set_bank gives each data macro a read select of its own (commit
 e30f16b, design review RS-1 to RS-3). Run 18 took that RTL to GDS on the frozen outline, and run
 20 took run 18's routed database through the post-route stage again with a clock balance on the
-extracted tree. On run 20, `signoff run signoff/whydah_ecc.toml --record` gives SIGNOFF PASS for
-whydah_ecc, and our own checks pass on the same database (clock skew 0.486 ns, insertion 2.756 ns).
-Run 22 built both ECOs on it, and the ECO revision gives SIGNOFF PASS for whydah_ecc_eco. Both
-revisions pass `signoff run --release` (release 1.0, below). The sign-off that the project's
-requirements define is one `make signoff` from a clean checkout, and that run has not ended: the
-databases above were built stage by stage with the committed flow. Run 23 started it on an empty
-build folder and reached detailed routing, with every stage before it equal to runs 18 and 20
-(runs/23_clean_checkout.rst), and ended when its machine was shut down, taking the build folder
-with it. Run 24 started it again on an empty build folder, routed the base with 0 router
-violations and 0 antennas, and was stopped in the post-route stage (runs/24_clean_checkout.rst);
-it goes on from its stages where its build folder is kept. Until it ends, the block is signed
-off only on the stage-by-stage build. This is one level, so the flat timing that signoff reports
-is the block's own.
+extracted tree; run 22 built both ECOs on it. Run 24 is the sign-off that the project's
+requirements define: `make signoff` from a clean checkout with an empty build folder, which
+rebuilt the base to GDS, both ECO stages, the views of both revisions and our own checks, and
+gives SIGNOFF PASS for whydah_ecc, whydah_ecc_eco1 and whydah_ecc_eco (runs/24_clean_checkout.rst).
+Its stages ran on commit 3982fb9 and then 51b93f7, which differ only in run records and a fault of
+the view rules that the run itself found, and the ECO revision's sign-off on ba2e923, which feeds
+the ECO revisions' IR drop as the base's. It took four invocations on one build folder, since the
+base alone takes about 6.5 hours from an empty folder, and each reran only the stages whose
+inputs' content had changed; the last ran the ECO revision's step alone, after its first sign-off
+run was killed for want of memory. Its databases give the same figures as runs 20 and
+22, and the views it rebuilt equal the committed ones byte for byte. Both revisions pass `signoff
+run --release` on run 24's databases (release 1.0, below). This is one level, so the flat timing
+that signoff reports is the block's own.
 
 ## Targets and results
 
-The figures are from full sign-off runs on the final database of each revision: `signoff run
-signoff/whydah_ecc.toml --record` on run 20 for the base, and `signoff run
-signoff/whydah_ecc_eco.toml` on run 22 for the ECO revision, except where a row names our own
-script.
+The figures are from run 24, the `make signoff` run from a clean checkout, on the final database
+of each revision: its sign-off runs of signoff/whydah_ecc.toml and signoff/whydah_ecc_eco.toml,
+except where a row names our own script. Runs 20 and 22, which built the same databases stage by
+stage, gave the same figures.
 
-| target | required | base (run 20) | ECO revision (run 22) |
+| target | required | base (run 24) | ECO revision (run 24) |
 |---|---|---|---|
 | core clock setup, slow corner with OCV, routed | 8.68 ns, no negative slack | +0.017 ns (func), +3.158 ns (shift) | +0.205 ns (func), +3.575 ns (shift) |
 | hold, slow / typical / fast, routed | no negative slack | func +0.204 / +0.116 / +0.063 ns; shift the same | func +0.196 / +0.112 / +0.061 ns; shift the same |
@@ -56,7 +57,7 @@ script.
 | port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.105 ns (func), 0.270 ns (shift) | 0.097 ns (func), 0.271 ns (shift) |
 | detailed-route violations, antennas | none | 0, 0 | 0, 0 |
 | DRC, LVS | clean | 0 markers over 862 rules, LVS clean | 0 markers over 862 rules, LVS clean |
-| static IR drop per rail, fed at the chip's TopMetal2 crossings | at most 3% | VDD 0.049%, VSS 0.058% | VDD 0.048%, VSS 0.057% |
+| static IR drop per rail, fed at the chip's TopMetal2 crossings | at most 3% | VDD 0.049%, VSS 0.058% | VDD 0.049%, VSS 0.058% |
 | power, workload run | | 53.4 mW at the typical corner (clock 12.4 mW, SRAMs 22.1 mW) | 53.5 mW at the typical corner |
 | electrical (slew, capacitance, fan-out) | Liberty limits | pass; the largest SRAM DOUT load 9.3 fF of 64 | pass; the largest SRAM DOUT load 9.3 fF of 64 |
 | line and branch coverage | 90% | 99.1% and 98.1% | 99.1% and 98.1% |
@@ -66,8 +67,9 @@ script.
 | existing cells moved by the ECOs, frozen tree, outline and pins | at most 300; kept | | 17 moved; clock tree, outline, pins and pin order unchanged |
 
 The runs are described in `runs/runs.rst`. The closure summary of each revision, doc/closure.rst,
-was written by `scripts/closure_page.py` from the full sign-off runs of runs 20 and 22 and the own
-checks on the same databases.
+was written by `scripts/closure_page.py` from run 24: the release runs of the base and the ECO
+revision, ECO 1's sign-off run in `make signoff` (commit 51b93f7, so its IR drop is fed over the
+pin shapes), and the own checks on the same databases.
 
 The first plan of about 30,000 placed cells was an estimate made before the RTL. The specification
 now plans what the frozen RTL needs, with run 14's cells by unit and by source: 38,937 from
@@ -160,13 +162,13 @@ once on a deliberately broken input and failed there.
 | model self-test | `python3 model/selftest.py` | 18 of 18 | a wrong GF(256) product, the old metric rule, plain pattern order, the locator's degree in place of L |
 | four-state reset run (Icarus) | `bash scripts/xprop.sh` | pass, 1,482 beats, no unknown control output | a copy of the top with u_axis_out's reset tied high |
 | floorplan and scan targets, utilization at the floorplan | `make check-floorplan` | pass on run 14 (46.0%) | `make check-floorplan-test`: u_data0 turned to R0 |
-| scan shift through every chain of the final netlist | `make scan-shift-test SCAN_DB=build/flow/6_final.odb` | pass on run 20, 8 chains, 983 bits each | a cut SCD pin, a scan enable held low (both in the same target) |
-| core_clk insertion delay and skew over every sink | `make clock-report-cts`, `make clock-report` | pass on run 20: 2.756 ns, 0.486 ns (run 18: 2.891 ns, 0.714 ns, which failed) | the tree of run 07 (3.23 ns and 1.46 ns) |
-| registers on a clock leaf of csr_bridge and col_decoder, at most six | `make clock-leaves` | pass on run 20, at most 6 (run 14: 20 leaves of col_decoder carried 7) | run 14 itself; with `MAX_LEAF_SINKS=7` it passes |
-| hand-off views: LEF layers, arcs of every port, clock-to-output within the insertion delay and slower at slow, port budgets through the views in a chip-style wrapper in both modes | `make views-check` | pass on run 20, worst port slack 1.799 ns setup (slow) and 0.144 ns hold (fast) | `make views-check-test`: the slow and fast Liberty swapped |
+| scan shift through every chain of the final netlist | `make scan-shift-test SCAN_DB=build/flow/6_final.odb` | pass on run 24 (as on run 20), 8 chains, 983 bits each | a cut SCD pin, a scan enable held low (both in the same target) |
+| core_clk insertion delay and skew over every sink | `make clock-report-cts`, `make clock-report` | pass on run 24 (as on run 20): 2.756 ns, 0.486 ns (run 18: 2.891 ns, 0.714 ns, which failed) | the tree of run 07 (3.23 ns and 1.46 ns) |
+| registers on a clock leaf of csr_bridge and col_decoder, at most six | `make clock-leaves` | pass on run 24 (as on run 20), at most 6 (run 14: 20 leaves of col_decoder carried 7) | run 14 itself; with `MAX_LEAF_SINKS=7` it passes |
+| hand-off views: LEF layers, arcs of every port, clock-to-output within the insertion delay and slower at slow, port budgets through the views in a chip-style wrapper in both modes | `make views-check` | pass on run 24 (as on run 20), worst port slack 1.799 ns setup (slow) and 0.144 ns hold (fast); ECO revision 1.797 ns and 0.144 ns | `make views-check-test`: the slow and fast Liberty swapped |
 | row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | holds in every run | a tightened limit on the unit bench |
 | three surviving mutants change no output | `make mutant-proofs` | 3 of 3 pass | `make mutant-proofs-test`: three broken variants, each a counterexample |
-| closure page from sign-off reports | `make closure-page` | written from runs 20 and 22 (the script called directly, with ECO 1's first report) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check |
+| closure page from sign-off reports | `make closure-page` | written from run 24 (the script called directly, with the release runs' reports) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check |
 
 `make own-checks` runs the four-state run, the scan shift, the clock report, the leaf count and
 the view check on the final database, and keeps their logs in build/flow/reports/own. The utilization of any database is reported by `make utilization UTIL_DB=...`.
@@ -177,7 +179,8 @@ The ECO revision (whydah_ecc_eco) is the frozen sources with two patches, `eco/e
 erasure rule that also erases unflagged symbols of reliability 0 or 1) and `eco/eco2.patch` (the
 row-pattern counter ROWS_PATTERN at 0x0B). `make eco1-src` and `make eco2-src` apply them to copies
 in build/, and signoff judges the copies with the block's limits. The bench, coverage and mutant
-figures below come from the full sign-off runs of run 22 on each configuration.
+figures below come from the full sign-off runs of run 24 on each configuration (the same as run
+22's).
 
 | configuration | bench runs | line and branch coverage | mutants caught, all modules and control |
 |---|---|---|---|
@@ -198,8 +201,8 @@ repair on estimated wires and an incremental route (`6_1_edit.odb`), then a timi
 extracted result and a second reroute (`6_final.odb`). In the edit session the new nets, and the
 kept nets whose pins the edits changed, are timed on placement estimates, repaired to a slew of
 0.8 ns and buffered for setup while every other net is held. `make eco-checks` runs the scan
-shift, the clock-leaf count (at most 8) and the clock report on both results. Run 22 took both
-ECOs through this on run 20's final database:
+shift, the clock-leaf count (at most 8) and the clock report on both results. Run 24 took both
+ECOs through this on its base's final database, with the same figures as run 22 on run 20's:
 
 | figure | ECO 1 (whydah_ecc_eco1) | ECO revision (whydah_ecc_eco) |
 |---|---|---|
@@ -209,9 +212,9 @@ ECOs through this on run 20's final database:
 | frozen clock tree, outline, pins, pin order | pass | pass (16 added flops listed) |
 | equivalence with the ECO's RTL | pass, 5,165 registers | pass, 5,181 registers |
 | existing cells moved (at most 300) | 13 | 17 |
-| DRC, LVS, IR drop VDD / VSS | 0 markers, clean, 0.048% / 0.057% | 0 markers, clean, 0.048% / 0.057% |
+| DRC, LVS, IR drop VDD / VSS, fed at the chip's TopMetal2 crossings | 0 markers, clean, 0.049% / 0.058% | 0 markers, clean, 0.049% / 0.058% |
 | scan shift, largest clock leaf, insertion / skew | pass (983 bits), 6, 2.761 / 0.488 ns | pass (994 bits), 7, 2.770 / 0.491 ns |
-| sign-off verdict | SIGNOFF PASS whydah_ecc_eco1, with `--record` | SIGNOFF PASS whydah_ecc_eco, with `--record` |
+| sign-off verdict | SIGNOFF PASS whydah_ecc_eco1 in `make signoff` | SIGNOFF PASS whydah_ecc_eco in `make signoff` and with `--release` |
 
 ECO 1 changes only col_erasure's phase-two mask and adds no register. ECO 2 adds the 16 flops of
 ROWS_PATTERN on leaves of the status counters, which the frozen tree keeps, and they join the
@@ -220,28 +223,31 @@ session read the old extracted wires of nets that the edits had given new loads 
 
 ## Release 1.0
 
-Release 1.0 is this commit of main, with two revisions:
+Release 1.0 is this commit of main, with two revisions. Their databases are those of run 24,
+`make signoff` from a clean checkout (runs/24_clean_checkout.rst):
 
 | revision | final database | release run | record |
 |---|---|---|---|
-| base, whydah_ecc | run 20 (`make gds`, post-route stage of commit fb432f7) | `signoff run signoff/whydah_ecc.toml --release`: SIGNOFF PASS, 31 passed | runs/20_clock_balance.rst |
-| ECO revision, whydah_ecc_eco | run 22 (`make eco1 eco2`, ECO stage of commit e347183) | `signoff run signoff/whydah_ecc_eco.toml --release`: SIGNOFF PASS, 32 passed | runs/22_ecos_on_run20.rst |
+| base, whydah_ecc | run 24, `build/flow/6_final.odb` | `signoff run signoff/whydah_ecc.toml --release`: SIGNOFF PASS, 31 passed | runs/24_clean_checkout.rst |
+| ECO revision, whydah_ecc_eco | run 24, `build/flow/eco2/6_final.odb` | `signoff run signoff/whydah_ecc_eco.toml --release`: SIGNOFF PASS, 32 passed | runs/24_clean_checkout.rst |
 
-Both release runs compared their figures with runs/signoff.csv, which the `--record` runs before
-them wrote on the same databases. The release runs leave the kit's extra DRC rules out at this
-size, and the record runs ran them (862 rules, 0 markers on both). Density was not checked. ECO 1
-alone (whydah_ecc_eco1) gives SIGNOFF PASS in its `--record` run on run 22's database, which
-wrote its rows of runs/signoff.csv; no `--release` run was made for it.
+Both release runs compared their figures with runs/signoff.csv. The base's rows were written by a
+`--record` run on run 24's base, which rewrote them unchanged from run 20. The ECO revisions' rows
+are run 22's: the `--record` runs of ECO 1 and the ECO revision on run 24 were stopped before they
+ended, to free memory for the sign-off runs. `make signoff` compared both revisions' figures with
+these rows (record: 16 of 16), and every figure of its reports equals them to the six digits that
+the file keeps. The release runs leave the kit's extra DRC rules out at this size; the sign-off runs
+of `make signoff` ran them (862 rules, 0 markers on every revision). Density was not checked. ECO 1
+alone (whydah_ecc_eco1) gives SIGNOFF PASS in `make signoff`; no `--release` run was made for it,
+since it is not handed off.
 
-The databases were built stage by stage: run 18's stages to detailed routing, then the post-route
-stage, finish and GDS again for run 20, then both ECO stages. `make signoff` from a clean
-checkout, which rebuilds all of it, has not ended. Run 23 rebuilt synthesis to global route from
-an empty build folder, with the same results as run 18 (the same files through the clock tree,
-the same DEF and route guides at global route), and ended in detailed routing when its machine
-was shut down. Run 24 started again from an empty build folder and was stopped in the post-route stage, after
-detailed routing. The base alone takes about 6.5 hours from an empty folder on run 24's machine, the ECO stages and sign-off runs
-about 2.5 more, so the run goes on from the stages it kept. Our own checks passed on
-each database as listed above, and the chip integration notes describe the views of run 20.
+ECO 1's sign-off in `make signoff` ran at commit 51b93f7, when the ECO configurations fed the IR
+drop over each rail's whole TopMetal1 pin shapes (VDD 0.048%, VSS 0.057%). Commit ba2e923 gives them
+the base's feed at the chip's TopMetal2 crossings; the ECO revision's step of `make signoff` and its
+release run ran on that, and ECO 1's IR drop with that feed comes from `signoff run
+signoff/whydah_ecc_eco1.toml --only ir` (VDD 0.049%, VSS 0.058%). Our own checks passed on each
+database as listed above, and the views that run 24 rebuilt equal the committed ones, from which the
+chip integration notes take their figures (run 20's, the same files).
 
 ## Layout of the repository
 
