@@ -26,7 +26,7 @@ $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1).odb $$($(1)_DIR)/$(1).v $$($(1)_DIR)/$(1
 	$$(call views_run,VIEWS_DB=$(3) VIEWS_DIR=$$($(1)_DIR) VIEWS_NAME=$(1) VIEWS_TARGET=$(2),flow/views.tcl,$$($(1)_DIR)/views.log)
 
 # Timing models, one session a corner
-$$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/$(1)_%.spef $$($(1)_DIR)/$(1).odb flow/views_timing.tcl flow/common.tcl constraints/func.sdc
+$$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/$(1)_%.spef $$($(1)_DIR)/$(1).odb flow/views_timing.tcl flow/lib_order.py flow/common.tcl constraints/func.sdc
 	$$(call views_run,VIEWS_DIR=$$($(1)_DIR) VIEWS_NAME=$(1) VIEWS_TARGET=$(2) VIEWS_CORNER=$$*,flow/views_timing.tcl,$$($(1)_DIR)/timing_$$*.log)
 
 $$($(1)_DIR)/$(1)_%.sdc: constraints/%.sdc

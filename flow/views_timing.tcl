@@ -58,6 +58,10 @@ puts $file "/* $name timing model at the $corner corner: built by make $made_by,
 puts -nonewline $file $text
 close $file
 
+# The writer's order of a pin's timing groups is not fixed by the design (scan_en and test_mode,
+# with arcs to both clocks, came out in either order), so they are sorted into one order.
+puts [exec python3 flow/lib_order.py $out_dir/${name}_$corner.lib]
+
 # Clock insertion delay that the arcs contain
 report_clock_latency -clock core_clk
 report_clock_latency -clock reg_clk
