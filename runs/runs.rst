@@ -261,3 +261,13 @@ stage does not give.
      - 0
      - 0.793 (base), 0.799 (ECO revision)
      - 24_clean_checkout.rst
+   * - 25
+     - run 24's final databases, views of both revisions rebuilt with the timing models' groups sorted (f4cb4b3); release runs of the base and the ECO revision (6 cores each)
+     - 49,103 (base), 49,739 (ECO revision)
+     - +0.017 (base), +0.205 (ECO revision)
+     - 0
+     - +0.204 / +0.063 (base), +0.196 / +0.061 (ECO revision)
+     - -
+     - 0
+     - 0.793 (base), 0.799 (ECO revision)
+     - 25_model_order.rst

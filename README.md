@@ -249,6 +249,27 @@ signoff/whydah_ecc_eco1.toml --only ir` (VDD 0.049%, VSS 0.058%). Our own checks
 database as listed above, and the views that run 24 rebuilt equal the committed ones, from which the
 chip integration notes take their figures (run 20's, the same files).
 
+## Release 1.0.1
+
+Release 1.0.1 is commit f4cb4b3 with this README and run record (runs/25_model_order.rst). It is
+release 1.0's layout with the same databases (run 24) and timing models whose groups stand in a
+fixed order. Release 1.0 at 8fcf43b passes `make signoff` on the machine that built its views, but
+a rebuild from a clean clone on a second machine failed `rebuilt` on the base's slow model: for
+scan_en and test_mode, which have setup and hold arcs to both clocks, write_timing_model listed
+the two clocks' groups in the other order. The content was the same. `flow/lib_order.py`, the
+last step of the model writer, now sorts every pin's timing groups by related pin, timing type,
+sense and condition, and `tests/lib_order_test.sh` (in CI) shows that the slow model with those
+groups swapped comes out equal, and that it differs without the step.
+
+| revision | views | release run on run 24's database |
+|---|---|---|
+| base, whydah_ecc | rebuilt from run 24 and committed in f4cb4b3 | `signoff run signoff/whydah_ecc.toml --release`: SIGNOFF PASS, 31 passed (run 25) |
+| ECO revision, whydah_ecc_eco | rebuilt from run 24 and committed in f4cb4b3 | `signoff run signoff/whydah_ecc_eco.toml --release`: SIGNOFF PASS, 32 passed (run 25) |
+
+The LEFs and every figure are unchanged; only the order of groups in the four Liberty files
+moved. To rebuild release 1.0.1, check out its commit and run `make signoff` with an empty build
+folder.
+
 ## Layout of the repository
 
 | folder | contents |
