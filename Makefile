@@ -83,6 +83,22 @@ $(STAMP_DIR)/detail_place: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl 
 $(FLOW_DIR)/5_detail_place.odb: $(STAMP_DIR)/detail_place
 	$(OPENROAD) -log $(LOG_DIR)/5_detail_place.log flow/detail_place.tcl
 
+# Spare cells for metal-only ECOs, in free sites of the detailed placement
+.PHONY: spares
+spares: $(FLOW_DIR)/5_spares.odb
+
+$(STAMP_DIR)/spares: $(FLOW_DIR)/5_detail_place.odb flow/spares.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/5_spares.odb: $(STAMP_DIR)/spares
+	$(OPENROAD) -log $(LOG_DIR)/5_spares.log flow/spares.tcl
+
+# The spare-aware scan trace and leaf count must still fail on a stray functional flop
+.PHONY: spare-checks-test
+spare-checks-test: $(FLOW_DIR)/4_cts.odb
+	bash tests/scan_chains_spares_test.sh
+	bash tests/clock_leaves_spares_test.sh $<
+
 # Floorplan and scan targets held against a database
 CHECK_DB ?= $(FLOW_DIR)/4_global_place.odb
 
@@ -173,6 +189,7 @@ own-checks: $(FLOW_DIR)/6_final.odb
 # SIGNOFF_JOBS at once. Every step runs even when another fails, and the target fails if any did.
 SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco
 SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
@@ -183,18 +200,18 @@ signoff-steps: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff-whydah_ecc: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/whydah_ecc.toml || status=1; \
+	signoff run signoff/whydah_ecc.toml -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 signoff-whydah_ecc_eco1: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
-	signoff run signoff/whydah_ecc_eco1.toml
+	signoff run signoff/whydah_ecc_eco1.toml -j $(SIGNOFF_THREADS)
 
 signoff-whydah_ecc_eco: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gds $(FLOW_DIR)/eco2/1_synth.v \
   $(whydah_ecc_eco_FILES)
 	status=0; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views-eco-check || status=1; \
-	signoff run signoff/whydah_ecc_eco.toml || status=1; \
+	signoff run signoff/whydah_ecc_eco.toml -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 # ECO revisions
@@ -264,8 +281,11 @@ ECO2_INPUT ?= $(FLOW_DIR)/eco1/6_final.odb
 ECO_THREADS ?= 8
 
 define eco_layout
-$(FLOW_DIR)/$(1)/6_1_edit.odb: $(2) eco/$(1).tcl eco/eco_edits.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/spef_drop.py \
-  $(PNR_COMMON) constraints/shift.sdc
+$(FLOW_DIR)/$(1)/6_1_edit.inputs: $(2) eco/$(1).tcl eco/eco_edits.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+  flow/spef_drop.py flow/antenna_diodes.tcl $(PNR_COMMON) constraints/shift.sdc FORCE
+	@$$(pnr_stamp)
+
+$(FLOW_DIR)/$(1)/6_1_edit.odb: $(FLOW_DIR)/$(1)/6_1_edit.inputs
 	mkdir -p $(FLOW_DIR)/$(1)/logs
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) EXTRACT_DB=$(2) \
 	  SPEF_PREFIX=$(FLOW_DIR)/$(1)/parasitics/input openroad -no_init -exit flow/eco_extract.tcl \

@@ -1,7 +1,7 @@
 # Clock tree: a placed trunk from the north pin to taps in each band, the tree builder below the taps
 source flow/pnr_setup.tcl
 
-set placed_db [expr { [info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/5_detail_place.odb" }]
+set placed_db [expr { [info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/5_spares.odb" }]
 read_db $placed_db
 read_timing_views
 read_constraints

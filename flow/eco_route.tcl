@@ -22,11 +22,7 @@ if { $fill_count > 0 } {
   remove_fillers
 }
 puts "eco: $fill_count fill cells removed"
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_layers
 
 # Where every cell stands and what every net joins, to find what the edits and repairs change
 proc layout_state {} {
@@ -356,7 +352,7 @@ if { $antenna_nets > 0 } {
   foreach {line name} $names {
     foreach iterm [[$block findNet $name] getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} } {
+      if { [$iterm isInputSignal] && ![$inst isDoNotTouch] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} } {
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
         lappend swapped $inst
       }

@@ -1,7 +1,7 @@
 # Clock tree, routing, finishing, GDS and their reports
 
 FLOW_DIR ?= build/flow
-PLACED_ODB ?= $(FLOW_DIR)/5_detail_place.odb
+PLACED_ODB ?= $(FLOW_DIR)/5_spares.odb
 FLOW_SDC ?= constraints/func.sdc
 PNR_LOGS ?= $(FLOW_DIR)/logs
 PICTURE ?= $(FLOW_DIR)/6_final.png

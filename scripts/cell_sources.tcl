@@ -12,6 +12,9 @@ proc source_of {inst} {
       return "clock tree"
     }
   }
+  if { [string match spare_* $name] } {
+    return "spare cells"
+  }
   switch -glob $master {
     sg13g2_antennanp* { return "antenna diodes" }
     sg13g2_tie* { return "constant ties" }
@@ -49,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach source {synthesis "constant ties" "fan-out repair" "wire, slew and capacitance repair"
-                "setup and hold repair" "port buffers" "SRAM hold delays" "clock tree" "antenna diodes"} {
+                "setup and hold repair" "port buffers" "SRAM hold delays" "clock tree" "antenna diodes" "spare cells"} {
   set count [expr { [dict exists $counts $source] ? [dict get $counts $source] : 0 }]
   puts [format "%-34s %6d" $source $count]
 }

@@ -181,13 +181,28 @@ foreach flops $chains {
   incr chain
 }
 
-# Scan flops outside every chain
+# Scan flops outside every chain. An unused spare flop (named spare_*, its clock pin on a tie
+# cell) stays off the chains, and once an ECO clocks it, it must join one like any other flop.
+proc tied {net} {
+  if {$net eq "" || ![info exists ::driver($net)]} {
+    return 0
+  }
+  return [string match sg13g2_tie* $::master([lindex $::driver($net) 0])]
+}
+
 set stray {}
+set spare_count 0
 foreach inst [array names master] {
-  if {[string match sg13g2_sdfrbpq_* $master($inst)] && ![info exists on_chain($inst)]} {
+  if {![string match sg13g2_sdfrbpq_* $master($inst)] || [info exists on_chain($inst)]} {
+    continue
+  }
+  if {[string match spare_* $inst] && [tied [pin_net $inst CLK]]} {
+    incr spare_count
+  } else {
     lappend stray $inst
   }
 }
+puts "spare scan flops off the chains, clock pin tied: $spare_count"
 if {[llength $stray] > 0} {
   lappend problems "[llength $stray] scan flops are on no chain, among them [join [lrange [lsort $stray] 0 4] {, }]"
 }

@@ -13,10 +13,11 @@ and prints SCAN SHIFT PASS only when every chain returns its stream after exactl
 traced length.
 
 Without an argument it takes the latest flow stage present in build/flow, in this order:
-6_final.odb, 5_2_route.odb, 5_1_grt.odb, 4_cts.odb, 5_detail_place.odb.
+6_final.odb, 5_2_route.odb, 5_1_grt.odb, 4_cts.odb, 5_spares.odb, 5_detail_place.odb.
 
 The trace fails on a chain that mixes clocks, that ends on a synchronizer's first stage
-(stage1_q) or that breaks, and on a scan flop that is on no chain.
+(stage1_q) or that breaks, and on a scan flop that is on no chain, unless it is a spare
+(named spare_*) whose clock pin is tied off.
 
 To see it fail on broken copies of the netlist (a cut SCD pin, a scan enable held low):
   make -f flow/scan.mk scan-shift-test
@@ -37,7 +38,7 @@ scan_dir=build/scan
 # Database or netlist
 input=${1:-}
 if [ -z "$input" ]; then
-  for stage in 6_final 5_2_route 5_1_grt 4_cts 5_detail_place; do
+  for stage in 6_final 5_2_route 5_1_grt 4_cts 5_spares 5_detail_place; do
     if [ -f "$flow_dir/$stage.odb" ]; then
       input=$flow_dir/$stage.odb
       break
