@@ -3,7 +3,8 @@
 # repair_antennas places its diodes against the gate and legalizes them, which shifts routed
 # neighbours: after the first pass of run 24 its 88 diodes left 2,984 routing violations and two
 # rounds of over an hour each. Here each diode takes the nearest free sites of the gate's row or the
-# rows next to it, and no other cell moves.
+# rows next to it, and no other cell moves. The detailed router joins a new pin only where the net's
+# guides reach it, so the diodes' nets are routed again from an incremental global route.
 
 proc violating_antenna_pins {report} {
   check_antennas -report_violating_nets -report_file $report
@@ -141,4 +142,35 @@ proc place_antenna_diodes {pins reach_um} {
   global_connect
   puts "antenna diodes: $placed placed in free sites, [llength $missed] without a free site within $reach_um um"
   return $missed
+}
+
+# One round on a routed block: diodes for every violating gate, their nets rerouted globally
+proc antenna_round {report reach_um} {
+  set pins [violating_antenna_pins $report]
+  if { [dict size $pins] == 0 } {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set held {}
+  foreach net_name [lsort -unique [dict values $pins]] {
+    set net [$block findNet $net_name]
+    if { [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  global_route -start_incremental
+  set missed [place_antenna_diodes $pins $reach_um]
+  foreach net_name [lsort -unique [dict values $pins]] {
+    set wire [[$block findNet $net_name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "antenna round: [dict size $pins] gates, [llength [lsort -unique [dict values $pins]]] nets rerouted"
+  return [dict size $pins]
 }

@@ -1,22 +1,31 @@
-# Detailed route, then antenna repair and reroute until clean
+# Detailed route, then antenna diodes and reroute until clean
 source flow/pnr_setup.tcl
+source flow/antenna_diodes.tcl
 
 read_db $build_dir/5_1_grt.odb
 read_timing_views
 read_built_constraints
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+routing_layers
 set route_options [list -output_drc $reports_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-# Diodes for what the router left, the SRAM input nets freed from dont_touch meanwhile
+# Diodes in free sites for what the router left, wider each round
+for {set round 1} {$round <= 3} {incr round} {
+  if { [antenna_round $reports_dir/route_antennas_$round.rpt [expr { 20 * $round }]] == 0 } {
+    break
+  }
+  detailed_route {*}$route_options
+}
+
+# Diodes against the gates for anything left, the SRAM input nets freed from dont_touch meanwhile
 set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if { [$net isDoNotTouch] } {
     lappend held_nets $net
   }
 }
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }

@@ -1,5 +1,6 @@
 # Post-route ECO: edits and timing repair on extracted parasitics, then an incremental reroute and fill
 source flow/pnr_setup.tcl
+source flow/antenna_diodes.tcl
 set_thread_count [expr { [info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4 }]
 set start_time [clock seconds]
 set eco_name [expr { [info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "7_eco" }]
@@ -324,16 +325,21 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+# The first two rounds put the diodes in free sites and move no cell (flow/antenna_diodes.tcl)
 proc diode_rounds {count} {
   global held_nets reports_dir eco_name
   set antenna_nets [check_antennas -report_file $reports_dir/${eco_name}_antennas.rpt]
   for {set round 0} {$round < $count && $antenna_nets > 0} {incr round} {
-    foreach net $held_nets {
-      $net setDoNotTouch 0
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
-    foreach net $held_nets {
-      $net setDoNotTouch 1
+    if { $round < 2 } {
+      antenna_round $reports_dir/${eco_name}_antenna_round.rpt [expr { 20 * ($round + 1) }]
+    } else {
+      foreach net $held_nets {
+        $net setDoNotTouch 0
+      }
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
+      foreach net $held_nets {
+        $net setDoNotTouch 1
+      }
     }
     route_to_end
     set antenna_nets [check_antennas -report_file $reports_dir/${eco_name}_antennas.rpt]

@@ -49,14 +49,14 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs
 	$(call pnr_run,flow/shift_hold.tcl,5_1_grt_shift)
 	$(call pnr_run,flow/grt_timing.tcl,5_1_grt)
 
-$(FLOW_DIR)/5_2_route.inputs: $(FLOW_DIR)/5_1_grt.odb flow/drt.tcl $(PNR_COMMON) FORCE
+$(FLOW_DIR)/5_2_route.inputs: $(FLOW_DIR)/5_1_grt.odb flow/drt.tcl flow/antenna_diodes.tcl $(PNR_COMMON) FORCE
 	@$(pnr_stamp)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
 	$(call pnr_run,flow/drt.tcl,5_2_route)
 
 # Post-route repair on extracted parasitics: the post-route ECO stage with no edits
-$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_route.odb flow/eco_route.tcl flow/eco_extract.tcl \
+$(FLOW_DIR)/5_3_eco.inputs: $(FLOW_DIR)/5_2_route.odb flow/eco_route.tcl flow/antenna_diodes.tcl flow/eco_extract.tcl \
   flow/clock_balance.tcl constraints/shift.sdc $(PNR_COMMON) FORCE
 	@$(pnr_stamp)
 
@@ -123,7 +123,7 @@ ECO_ENV = QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR) ECO_THREADS=$(ECO_TH
 eco: $(FLOW_DIR)/$(ECO_NAME).odb $(FLOW_DIR)/$(ECO_NAME).timing
 eco-gds: $(FLOW_DIR)/$(ECO_NAME).gds
 
-$(FLOW_DIR)/$(ECO_NAME).inputs: $(ECO_INPUT) flow/eco_route.tcl flow/eco_extract.tcl $(PNR_COMMON) \
+$(FLOW_DIR)/$(ECO_NAME).inputs: $(ECO_INPUT) flow/eco_route.tcl flow/antenna_diodes.tcl flow/eco_extract.tcl $(PNR_COMMON) \
   constraints/shift.sdc $(ECO_EDITS) FORCE
 	@$(pnr_stamp)
 

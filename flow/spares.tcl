@@ -19,37 +19,20 @@ set spare_mix {
   sg13g2_antennanp      4
 }
 
-# Shared among the three clusters beside the erasure choice: twice the gate-level patch of ECO 1
-# (eco/eco1_patch.txt, 307 cells), for that change and one of like size. One cluster of that size
-# took a third of the free sites in a 140 um square of col_decoder.
+# Added to the two clusters beside the erasure choice, half each: twice ECO 1's gate-level patch
+# (eco/eco1_patch.txt: 69 cells, or 70 in the restricted mapping with a22oi for or4), for that change
+# and one of like size, and buffers for phase_two_q, whose load the patch raises to about 36 pins
 set patch_mix {
-  sg13g2_inv_1          98
-  sg13g2_nor2_1         98
-  sg13g2_nand2_1        92
-  sg13g2_nor4_1         50
-  sg13g2_nand2b_1       40
-  sg13g2_nand3_1        40
-  sg13g2_a21oi_1        38
-  sg13g2_nor3_1         38
-  sg13g2_o21ai_1        28
-  sg13g2_nand4_1        20
-  sg13g2_nor2b_1        20
-  sg13g2_nand3b_1       14
-  sg13g2_a221oi_1       10
-  sg13g2_and2_1          8
-  sg13g2_a21o_1          6
-  sg13g2_or2_1           4
-  sg13g2_a22oi_1         2
-  sg13g2_and3_1          2
-  sg13g2_mux2_1          2
-  sg13g2_or3_1           2
-  sg13g2_xnor2_1         2
+  sg13g2_mux2_1   32
+  sg13g2_nor4_1   32
+  sg13g2_or4_1    15
+  sg13g2_a22oi_1  15
+  sg13g2_nor2b_1   2
+  sg13g2_inv_1     2
+  sg13g2_nand2b_1  1
+  sg13g2_buf_4     2
 }
-set patch_share {}
-foreach {name count} $patch_mix {
-  lappend patch_share $name [expr { ($count + 2) / 3 }]
-}
-set cluster_extra [dict create erasure $patch_share erasure2 $patch_share erasure3 $patch_share]
+set cluster_extra [dict create erasure $patch_mix erasure2 $patch_mix]
 
 load_stage 5_detail_place
 set block [ord::get_db_block]
@@ -341,11 +324,11 @@ proc spaced {x y} {
 }
 
 # Clusters beside the logic that ECOs change, each in the bin of its unit with the most cells
-# around it. The erasure choice goes first, so that col_decoder's own cluster lands apart from it.
+# around it: the erasure choice's row pointer and reliability registers, where ECO 1's patch reads
+# and drives, go first, so that col_decoder's own cluster lands apart from them.
 set spare_targets {
-  erasure   u_col_decoder/u_erasure/*  *
-  erasure2  u_col_decoder/u_erasure/*  *
-  erasure3  u_col_decoder/u_erasure/*  *
+  erasure   u_col_decoder/u_erasure/pointer_q*  *
+  erasure2  u_col_decoder/u_erasure/rel_*_q*     *
   decoder  u_col_decoder/*            *
   csr      u_csr_bridge/*             sg13g2_sdfrbpq_*
 }
