@@ -3,8 +3,9 @@
 # repair_antennas places its diodes against the gate and legalizes them, which shifts routed
 # neighbours: after the first pass of run 24 its 88 diodes left 2,984 routing violations and two
 # rounds of over an hour each. Here each diode takes the nearest free sites of the gate's row or the
-# rows next to it, and no other cell moves. The detailed router joins a new pin only where the net's
-# guides reach it, so the diodes' nets are routed again from an incremental global route.
+# rows next to it, and no other cell moves. On run 24's routed base such a round took 17 minutes
+# and cleared 8 of 15 nets. Rerouting the diodes' nets from an incremental global route left clock
+# trunks open (DRT-0206), so the nets keep their wires and the router joins the diodes to them.
 
 proc violating_antenna_pins {report} {
   check_antennas -report_violating_nets -report_file $report
@@ -144,7 +145,7 @@ proc place_antenna_diodes {pins reach_um} {
   return $missed
 }
 
-# One round on a routed block: diodes for every violating gate, their nets rerouted globally
+# One round on a routed block: a diode for every violating gate
 proc antenna_round {report reach_um} {
   set pins [violating_antenna_pins $report]
   if { [dict size $pins] == 0 } {
@@ -159,18 +160,9 @@ proc antenna_round {report reach_um} {
       lappend held $net
     }
   }
-  global_route -start_incremental
-  set missed [place_antenna_diodes $pins $reach_um]
-  foreach net_name [lsort -unique [dict values $pins]] {
-    set wire [[$block findNet $net_name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
+  place_antenna_diodes $pins $reach_um
   foreach net $held {
     $net setDoNotTouch 1
   }
-  puts "antenna round: [dict size $pins] gates, [llength [lsort -unique [dict values $pins]]] nets rerouted"
   return [dict size $pins]
 }

@@ -10,11 +10,8 @@ routing_layers
 set route_options [list -output_drc $reports_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-# Diodes in free sites for what the router left, wider each round
-for {set round 1} {$round <= 3} {incr round} {
-  if { [antenna_round $reports_dir/route_antennas_$round.rpt [expr { 20 * $round }]] == 0 } {
-    break
-  }
+# Diodes in free sites for what the router left
+if { [antenna_round $reports_dir/route_antennas_free.rpt 20] > 0 } {
   detailed_route {*}$route_options
 }
 
@@ -25,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held_nets $net
   }
 }
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }

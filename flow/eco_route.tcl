@@ -325,13 +325,13 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# The first two rounds put the diodes in free sites and move no cell (flow/antenna_diodes.tcl)
+# The first round puts the diodes in free sites and moves no cell (flow/antenna_diodes.tcl)
 proc diode_rounds {count} {
   global held_nets reports_dir eco_name
   set antenna_nets [check_antennas -report_file $reports_dir/${eco_name}_antennas.rpt]
   for {set round 0} {$round < $count && $antenna_nets > 0} {incr round} {
-    if { $round < 2 } {
-      antenna_round $reports_dir/${eco_name}_antenna_round.rpt [expr { 20 * ($round + 1) }]
+    if { $round == 0 } {
+      antenna_round $reports_dir/${eco_name}_antenna_round.rpt 20
     } else {
       foreach net $held_nets {
         $net setDoNotTouch 0
