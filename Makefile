@@ -188,8 +188,10 @@ own-checks: $(FLOW_DIR)/6_final.odb
 # revision's steps run as soon as its database is built, beside the layout of the next one, up to
 # SIGNOFF_JOBS at once. Every step runs even when another fails, and the target fails if any did.
 SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco
-SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS ?= 4
+# A release run of the base at 6 cores peaked at 14.2 GB and the ECO revision's at 15.4 GB (run 25),
+# so two steps and an ECO layout fit in 47 GB, and three sign-off runs beside other work did not.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_THREADS ?= 6
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:

@@ -141,7 +141,7 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make ir-sources` | sign-off's IR feed points at the chip's TopMetal2 straps, from the power grid |
 | `make mutant-proofs`, `make mutant-proofs-test` | proofs of three surviving mutants, and their broken variants |
 | `make eco1`, `make eco2`, `make eco-checks` | the ECO layouts on the routed base, and the scan shift, clock leaves and clock report on both |
-| `make signoff` | every stage to GDS, both ECO stages, the views of both revisions, our own checks, and sign-off on the base, ECO 1 and the ECO revision, each revision's as soon as its database is built (`SIGNOFF_JOBS`, 3) |
+| `make signoff` | every stage to GDS, both ECO stages, the views of both revisions, our own checks, and sign-off on the base, ECO 1 and the ECO revision, each revision's as soon as its database is built (`SIGNOFF_JOBS` steps at once, 2, with `SIGNOFF_THREADS` cores each, 6) |
 | `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make eco1-src`, `make eco2-src` | the patched copies of ECO 1 alone and of the ECO revision, with their cases, in build/eco1 and build/eco2 |
