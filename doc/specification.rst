@@ -851,6 +851,55 @@ just beyond the read registers, each under the first pin it drives, and their ne
 pins are kept from the resizer. A reliability nibble reaches 16 pins across its macro, which one
 delay cell cannot drive within the slew limit.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base carries spare cells, so that a later functional change can be made in
+the metal and via layers alone. They are placed after detailed placement in free sites, fixed,
+with no other cell moved. Each of the 16 clusters holds a standard mix of 26 cells and 7 tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - purpose
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 4 each
+     - small logic
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_inv_1, sg13g2_mux2_1
+     - 2 each
+     - small logic
+   * - sg13g2_xor2_1
+     - 1
+     - parity and compare
+   * - sg13g2_buf_4
+     - 2
+     - long connections
+   * - sg13g2_dlygate4sd3_1
+     - 2
+     - hold
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - a new register
+   * - sg13g2_antennanp
+     - 4
+     - antenna diodes beside the spare inputs
+
+Two clusters beside col_decoder's erasure choice carry in addition the types of ECO 1's gate-level
+patch, twice over: 32 mux2_1, 32 nor4_1, 15 or4_1, 15 a22oi_1, 2 nor2b_1, 2 inv_1, 1 nand2b_1
+and 2 buf_4 each. One cluster stands beside col_decoder, one beside csr_bridge's registers, and
+twelve on a 4 by 3 grid over the standard-cell area. Every cluster keeps 30 um from the lines
+between the pins of the paths below 0.5 ns at placement and of set_bank's read selects into
+u_axis_out, and 100 um from the channels beside the data macros.
+
+The spares' inputs are tied through tie cells, their outputs are left open, and the flops' clock
+pins are tied low, so they are no sink of the clock tree and stand on no scan chain. Their names
+begin with ``spare_``. Repair, resizing and buffer removal leave them alone (dont_touch). In run
+26 the 16 clusters hold 818 cells and 9,054 um2, and raise the utilization from 47.757% to
+47.936% on the frozen outline.
+
 Clocking
 --------
 

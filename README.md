@@ -223,7 +223,7 @@ session read the old extracted wires of nets that the edits had given new loads 
 
 ## Release 1.0
 
-Release 1.0 is this commit of main, with two revisions. Their databases are those of run 24,
+Release 1.0 is commit 8fcf43b, with two revisions. Their databases are those of run 24,
 `make signoff` from a clean checkout (runs/24_clean_checkout.rst):
 
 | revision | final database | release run | record |
@@ -249,9 +249,14 @@ signoff/whydah_ecc_eco1.toml --only ir` (VDD 0.049%, VSS 0.058%). Our own checks
 database as listed above, and the views that run 24 rebuilt equal the committed ones, from which the
 chip integration notes take their figures (run 20's, the same files).
 
+To rebuild release 1.0, check out commit 8fcf43b and run `make signoff` with an empty build folder.
+On a machine other than the one that built its views, the base's step then fails `rebuilt` on the
+order of the slow model's timing groups, which release 1.0.1 fixes.
+
 ## Release 1.0.1
 
-Release 1.0.1 is commit f4cb4b3 with this README and run record (runs/25_model_order.rst). It is
+Release 1.0.1 is commit 98967ab: the views of commit f4cb4b3 with the README and run record
+(runs/25_model_order.rst) that declare it. It is
 release 1.0's layout with the same databases (run 24) and timing models whose groups stand in a
 fixed order. Release 1.0 at 8fcf43b passes `make signoff` on the machine that built its views, but
 a rebuild from a clean clone on a second machine failed `rebuilt` on the base's slow model: for
