@@ -132,7 +132,9 @@ proc place_antenna_diodes {pins reach_um} {
       continue
     }
     lassign $best cost diode_x diode_y orient
-    set diode [odb::dbInst_create $block $master "ANTENNA_FREE_[incr ::antenna_diode_count]"]
+    # Numbers go on from the diodes of earlier sessions, whose names are taken
+    while { [$block findInst ANTENNA_FREE_[incr ::antenna_diode_count]] ne "NULL" } {}
+    set diode [odb::dbInst_create $block $master ANTENNA_FREE_$::antenna_diode_count]
     $diode setOrient $orient
     $diode setLocation $diode_x $diode_y
     $diode setPlacementStatus FIRM
