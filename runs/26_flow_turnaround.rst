@@ -130,3 +130,62 @@ Base 1.1
 --------
 
 Base 1.1 was built by ``make gds`` at 8 threads from an empty build folder on commit 4c93c9b.
+The build folder was empty. This machine is faster than the one of the trials above (synthesis
+took 39 s against run 24's 1.5 min, a router iteration about 4 min against 14), so its stage times
+are not compared with run 24's.
+
+.. list-table:: Base 1.1, this machine, 8 threads, with a CI run and other jobs beside it
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - stage
+     - time
+     - result
+   * - synthesis to detailed placement
+     - 6.3 min
+     - ``5_detail_place.odb``
+   * - spare cells
+     - 0.6 min
+     - 16 clusters, 818 cells, 9,053.9 um2, utilization 47.757% to 47.936%, 0 cells moved
+   * - clock tree
+     - 1.6 min
+     - ``4_cts.odb``
+   * - global route
+     - 10.2 min
+     - overflow 0; slow setup -3.691 ns before repair and +0.035 ns after (the worst path
+       u_set_bank/out_select_q to u_axis_out); -0.115 ns in the timing session after the
+       shift-mode hold repair
+   * - detailed route, first pass
+     - 19.6 min
+     - 43,159, 15,422 and 14,715 violations after the first three iterations, 0 at the end;
+       26 antenna nets
+   * - free-site diode round
+     - 21.5 min
+     - 28 diodes placed, 1 pin without a free site within 20 um; still 26 antenna nets
+   * - repair_antennas rounds
+     - 7.1, 8.2 and 5.0 min
+     - 34, 4 and 5 diodes; 2 antenna nets left (u_set_bank/net7926 and net8604, Metal2
+       ratios of 380 against 200 into wire buffers)
+   * - post-route stage
+     - 15.9 min
+     - 5 cells added, 31 resized; diode rounds left 4, 1 and 1 nets, one antenna load made
+       buf_8; 0 router violations, 0 nets over the antenna ratio
+   * - finish and GDS
+     - 1 min
+     - ``6_final.odb``, ``6_final.gds`` at 11:56
+
+The first post-route run stopped in its first diode round: ``dbInst_create`` returned NULL for
+ANTENNA_FREE_1, a name that the routing stage had already given, so the next command failed with
+``invalid command name "NULL"``. The diodes are now numbered past those already in the block
+(commit f500c1b). The stage's input stamp for ``flow/antenna_diodes.tcl`` was set to the new
+hash by hand in this build folder, because the change gives the routing stage the same names and
+so the same database. A clean build will run it again.
+
+The free-site round did not lower the count in this run (26 nets before and after) and took 21.5
+minutes, against 8 of 15 nets cleared in trial E2. The router found no violation to work on after
+the diodes went in, and joined them only in the later rounds. A probe on ``5_2_route.odb`` found
+all 251 antenna diodes of the block with a wire in their pin. This round should either mark the
+diodes' nets for rerouting or be dropped, which has not been tried.
+
+Not yet run on base 1.1: the views, our own checks, the sign-off and record runs, both placement
+ECOs and the metal-only ECO 1. The layout picture in runs/ is still run 24's.

@@ -271,3 +271,13 @@ stage does not give.
      - 0
      - 0.793 (base), 0.799 (ECO revision)
      - 25_model_order.rst
+   * - 26
+     - router trials on run 24's tree (region reserves, free-site diodes); base 1.1 with spare cells from an empty build folder, commit 4c93c9b with f500c1b (8 threads), to GDS; no sign-off yet
+     - \-
+     - \+0.035 (global route, after repair)
+     - 0
+     - +0.272 / +0.096 (global route)
+     - 0
+     - 0 router violations
+     - \-
+     - 26_flow_turnaround.rst

@@ -275,6 +275,17 @@ The LEFs and every figure are unchanged; only the order of groups in the four Li
 moved. To rebuild release 1.0.1, check out its commit and run `make signoff` with an empty build
 folder.
 
+## Release 1.1, in progress
+
+Main after release 1.0.1 carries the work for release 1.1: spare cells in the base
+(`flow/spares.tcl`), region reserves on Metal2 and Metal3 and antenna diodes in free sites in the
+router stage, ECO 1's proved gate-level patch (`eco/eco1_patch.py`), and a sign-off thread count
+in `make signoff`. It is not signed off. Base 1.1 has been built to GDS once (run 26), and none of
+its sign-off, record or release runs, views, own checks or ECO revisions has been made. The
+committed views and runs/signoff.csv are still release 1.0.1's, so `make signoff` on main is
+expected to fail `rebuilt` and `record` on the base until base 1.1's views and rows are committed.
+The metal-only ECO 1 has no script yet. Release 1.0.1 is the release to use.
+
 ## Layout of the repository
 
 | folder | contents |
