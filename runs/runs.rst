@@ -274,7 +274,7 @@ stage does not give.
    * - 26
      - router trials on run 24's tree (region reserves, free-site diodes); base 1.1 with spare cells from an empty build folder, commit 4c93c9b with f500c1b (8 threads), to GDS; no sign-off yet
      - \-
-     - \+0.035 (global route, after repair)
+     - +0.035 (global route, after repair)
      - 0
      - +0.272 / +0.096 (global route)
      - 0
