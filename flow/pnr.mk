@@ -22,7 +22,7 @@ pnr_run = mkdir -p $(PNR_LOGS); \
   $(PNR_ENV) openroad -no_init -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
   || { tail -30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: cts grt route post-route finish gds picture clock-report clock-report-cts clock-leaves utilization cell-sources FORCE
+.PHONY: cts grt route post-route finish gds picture spare-map clock-report clock-report-cts clock-leaves utilization cell-sources FORCE
 FORCE:
 
 cts: $(FLOW_DIR)/4_cts.odb
@@ -32,6 +32,7 @@ post-route: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 picture: $(PICTURE)
+spare-map: $(SPARE_MAP)
 
 $(FLOW_DIR)/4_cts.inputs: $(PLACED_ODB) flow/cts.tcl $(PNR_COMMON) FORCE
 	@$(pnr_stamp)
@@ -107,6 +108,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.inputs
 $(PICTURE): $(FLOW_DIR)/6_final.gds scripts/layout_picture.py
 	klayout -zz -rd gds=$< -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
 	  -rd picture=$@ -rd width=900 -rd height=600 -r scripts/layout_picture.py
+
+# Spare clusters over the final placement, for the integration notes
+SPARE_MAP ?= doc/spare_map.png
+$(SPARE_MAP): $(FLOW_DIR)/6_final.def scripts/placement_picture.py
+	klayout -zz -rd def_file=$< -rd lef_files="$(PNR_LEFS)" -rd picture=$@ -rd size=900x600 \
+	  -rd spares=1 -r scripts/placement_picture.py
 
 # Post-route ECO on a routed database: edits (ECO_EDITS, a Tcl file) and timing repair on
 # extracted parasitics, incremental reroute, fill, then a timing summary. Extraction and each

@@ -6,6 +6,8 @@ VIEWS_DB ?= $(FLOW_DIR)/6_final.odb
 VIEWS_GDS ?= $(FLOW_DIR)/6_final.gds
 ECO_DB ?= $(FLOW_DIR)/eco2/6_final.odb
 ECO_GDS ?= $(dir $(ECO_DB))6_final.gds
+METAL_DB ?= $(FLOW_DIR)/eco1_metal/6_final.odb
+METAL_GDS ?= $(dir $(METAL_DB))6_final.gds
 
 views_openroad = NUM_CORES=$(VIEWS_THREADS) openroad -no_init -threads $(VIEWS_THREADS) -exit
 
@@ -62,6 +64,7 @@ endef
 
 $(eval $(call revision_views,whydah_ecc,views,$(VIEWS_DB),$(VIEWS_GDS)))
 $(eval $(call revision_views,whydah_ecc_eco,views-eco,$(ECO_DB),$(ECO_GDS)))
+$(eval $(call revision_views,whydah_ecc_eco1_metal,views-eco1-metal,$(METAL_DB),$(METAL_GDS)))
 
 # The check must fail on views whose corners are swapped
 swapped_views = VIEWS_MODE=func VIEWS_CORNER=fast VIEWS_LEF=$(whydah_ecc_DIR)/whydah_ecc.lef \

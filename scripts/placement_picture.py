@@ -1,5 +1,5 @@
 # Picture of a placed DEF with each top-level unit in its own colour and the macros in grey
-# klayout -zz -rd def_file=PLACED.def -rd lef_files="A.lef B.lef" -rd picture=OUT.png -rd size=900x600 -r scripts/placement_picture.py
+# klayout -zz -rd def_file=PLACED.def -rd lef_files="A.lef B.lef" -rd picture=OUT.png -rd size=900x600 [-rd spares=1] -r scripts/placement_picture.py
 import re
 import pya
 
@@ -20,6 +20,16 @@ UNIT_COLOURS = [
 OTHER_COLOUR = 0x909090
 MACRO_COLOUR = 0xD0D0D0
 OUTLINE_COLOUR = 0x000000
+SPARE_COLOUR = 0xE00000
+
+# With -rd spares=1 only the spare cells are coloured, each cluster framed and named
+try:
+    spares
+except NameError:
+    spares = ""
+show_spares = spares not in ("", "0")
+spare_pattern = re.compile(r"spare_([a-z0-9]+)_")
+clusters = {}
 
 # Cell sizes
 sizes = {}
@@ -67,18 +77,33 @@ for entry in components.split(";"):
     left = float(x) / dbu
     bottom = float(y) / dbu
     name = name.replace("\\", "")
+    spare = spare_pattern.match(name)
     if master.startswith("RM_IHPSG13"):
         colour = MACRO_COLOUR
+    elif show_spares:
+        colour = SPARE_COLOUR if spare else OTHER_COLOUR
+        if spare:
+            box = pya.DBox(left, bottom, left + cell_width, bottom + cell_height)
+            clusters[spare.group(1)] = clusters.get(spare.group(1), box) + box
     else:
         colour = next((value for prefix, value in UNIT_COLOURS if name.startswith(prefix)), OTHER_COLOUR)
     top.shapes(layer_for(colour)).insert(pya.DBox(left, bottom, left + cell_width, bottom + cell_height))
+
+for cluster, box in clusters.items():
+    frame = box.enlarged(12)
+    corners = [frame.p1, pya.DPoint(frame.right, frame.bottom), frame.p2, pya.DPoint(frame.left, frame.top)]
+    top.shapes(layer_for(SPARE_COLOUR)).insert(pya.DPath(corners + corners[:1], 4.0))
+    top.shapes(layer_for(OUTLINE_COLOUR)).insert(pya.DText(cluster, frame.right + 6, frame.top))
 
 # Rendering
 view = pya.LayoutView()
 view.create_layout(True)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell = view.active_cellview().layout().cell("placement")
-for colour in [MACRO_COLOUR, OTHER_COLOUR] + [value for value in layers if value not in (MACRO_COLOUR, OTHER_COLOUR, OUTLINE_COLOUR)] + [OUTLINE_COLOUR]:
+background = 0xE4E4E4 if show_spares else OTHER_COLOUR
+if show_spares and OTHER_COLOUR in layers:
+    layers[background] = layers.pop(OTHER_COLOUR)
+for colour in [MACRO_COLOUR, background] + [value for value in layers if value not in (MACRO_COLOUR, background, OUTLINE_COLOUR)] + [OUTLINE_COLOUR]:
     if colour not in layers:
         continue
     properties = pya.LayerPropertiesNode()
