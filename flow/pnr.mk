@@ -5,6 +5,7 @@ PLACED_ODB ?= $(FLOW_DIR)/5_spares.odb
 FLOW_SDC ?= constraints/func.sdc
 PNR_LOGS ?= $(FLOW_DIR)/logs
 PICTURE ?= $(FLOW_DIR)/6_final.png
+SPARE_MAP ?= doc/spare_map.png
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -110,7 +111,6 @@ $(PICTURE): $(FLOW_DIR)/6_final.gds scripts/layout_picture.py
 	  -rd picture=$@ -rd width=900 -rd height=600 -r scripts/layout_picture.py
 
 # Spare clusters over the final placement, for the integration notes
-SPARE_MAP ?= doc/spare_map.png
 $(SPARE_MAP): $(FLOW_DIR)/6_final.def scripts/placement_picture.py
 	klayout -zz -rd def_file=$< -rd lef_files="$(PNR_LEFS)" -rd picture=$@ -rd size=900x600 \
 	  -rd spares=1 -r scripts/placement_picture.py
