@@ -124,6 +124,10 @@ if { [info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) } {
   report_slack "eco after clock balance"
 }
 
+if { [info exists ::env(CLOCK_SLEW)] && $::env(CLOCK_SLEW) } {
+  source flow/clock_slew.tcl
+}
+
 if { $repair } {
   # A driver over its capacitance limit gets a buffer at its pin. repair_design put its buffer
   # near the far load, where it does not unload the pin, and rebuilt nets whose only excess

@@ -73,7 +73,25 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
 	  openroad -no_init -exit flow/eco_route.tcl > $(PNR_LOGS)/5_3_eco.log 2>&1 \
 	  || { tail -30 $(PNR_LOGS)/5_3_eco.log; exit 1; }
 
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(PNR_COMMON) FORCE
+# A second pass on its own extracted wires: in base 1.1 the first pass left a path at +0.199 ns
+# that its reroute took to -0.092 ns (run 27). It also sizes up clock leaves that load their
+# far flops beyond the typical-corner slew limit.
+$(FLOW_DIR)/5_4_eco.inputs: $(FLOW_DIR)/5_3_eco.odb flow/eco_route.tcl flow/antenna_diodes.tcl flow/eco_extract.tcl \
+  flow/clock_slew.tcl constraints/shift.sdc $(PNR_COMMON) FORCE
+	@$(pnr_stamp)
+
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.inputs
+	mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) ECO_THREADS=$(NUM_CORES) EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb \
+	  SPEF_PREFIX=$(FLOW_DIR)/parasitics/5_4_eco_input \
+	  openroad -no_init -exit flow/eco_extract.tcl > $(PNR_LOGS)/5_4_eco_extract.log 2>&1 \
+	  || { tail -30 $(PNR_LOGS)/5_4_eco_extract.log; exit 1; }
+	$(PNR_ENV) ECO_THREADS=$(NUM_CORES) ECO_DB=$(FLOW_DIR)/5_3_eco.odb \
+	  ECO_SPEF=$(FLOW_DIR)/parasitics/5_4_eco_input ECO_NAME=5_4_eco ECO_EDITS= ECO_REPAIR=1 CLOCK_SLEW=1 \
+	  openroad -no_init -exit flow/eco_route.tcl > $(PNR_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -30 $(PNR_LOGS)/5_4_eco.log; exit 1; }
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_4_eco.odb flow/finish.tcl $(PNR_COMMON) FORCE
 	@$(pnr_stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
