@@ -28,7 +28,7 @@ BEATS_PER_SET = DATA_ROWS * block.BEATS_PER_ROW
 ATTEMPTS = 100
 
 # Event kinds, numbered as in tb/whydah_ecc_tb.sv
-WATCHDOG, DRAIN, IDLE, WRITE, READ, STATUS, COLLIDE, CORE_RESET, REG_RESET, TREADY = range(10)
+WATCHDOG, DRAIN, IDLE, WRITE, READ, STATUS, COLLIDE, CORE_RESET, REG_RESET, TREADY, REPEAT = range(11)
 READY_LOW, READY_HIGH, READY_RANDOM = range(3)
 
 ADDRESS = {"ID": 0x00, "CONTROL": 0x01, "STATUS": 0x02, "SCRATCH": 0x03}
@@ -512,6 +512,8 @@ class Case:
         self.drain_cycles = BEATS_PER_SET
         self.tail_cycles = 0
         self.drains = 0
+        self.passes = 1
+        self.repeat_start = None
 
     @property
     def index(self):
@@ -593,6 +595,30 @@ class Case:
         self.model = block.BlockModel()
         self.drop_full = set()
 
+    def mark(self):
+        """Start of the part that repeat() repeats."""
+        return (self.index, len(self.beats), self.cycle, len(self.events), dict(self.model.counters),
+                dict(self.model.counters_max))
+
+    def repeat(self, start, passes):
+        """The bench sends the symbols from start to the end passes times and expects their beats as often.
+
+        That part is whole sets without events, so every pass counts the same events, and each counter
+        ends at its value at start plus passes times the first pass's count, up to its limit.
+        """
+        index, beats, cycle, events, counters, counters_max = start
+        whole = self.set_ends and self.set_ends[-1] == (len(self.beats), self.cycle) and self.words[index] >> 21 & 1
+        if not whole or len(self.events) != events:
+            raise RuntimeError("a repeated part is whole sets without events")
+        self.passes = passes
+        self.repeat_start = (index, beats)
+        self.cycle += (self.cycle - cycle) * (passes - 1)
+        for counts, before in ((self.model.counters, counters), (self.model.counters_max, counters_max)):
+            for name in counts:
+                if counts[name] == block.COUNTER_MAX != before[name]:
+                    raise RuntimeError(f"{name} saturates in the first pass")
+                counts[name] = min(block.COUNTER_MAX, before[name] + (counts[name] - before[name]) * passes)
+
     def counter_bounds(self):
         low = self.model.counter_values()
         high = dict(self.model.counters_max)
@@ -604,6 +630,8 @@ class Case:
         estimate = self.cycle + (self.drains + 2) * (CORRECTED_WITHIN + self.drain_cycles) + self.tail_cycles
         watchdog = [WATCHDOG, 0, estimate * 3 // 2 + 20000, 0, 0, 0]
         control = [watchdog] + self.events
+        if self.repeat_start:
+            control.insert(1, [REPEAT, 0, self.passes, *self.repeat_start, 0])
         with open(folder / "stim.hex", "w") as handle:
             handle.write(HEADER)
             handle.writelines(f"{word:08x}\n" for word in self.words)
@@ -930,6 +958,25 @@ def csr_run():
     return case
 
 
+def saturation_run():
+    """One set whose 32 rows all fail, sent until ROWS_FAILED has counted 65,535 rows and 33 more.
+
+    Rows of 240 symbols at one symbol a cycle are the fastest way to count failed rows, so this run
+    takes about 15.7 million core cycles. Every set is also checked beat by beat, and the columns
+    that the erasures correct saturate COLS_CORRECTED on the way.
+    """
+    case = Case("saturation", 113)
+    image = SetImage(case.rng)
+    for r in range(ROWS):
+        failed_row(image, r, case.rng.randint(9, 14))
+    start = case.mark()
+    case.send(image.stream())
+    case.repeat(start, block.COUNTER_MAX // ROWS + 2)
+    if case.model.counter_values()["ROWS_FAILED"] != block.COUNTER_MAX:
+        raise RuntimeError("the saturation run leaves ROWS_FAILED short of its limit")
+    return case
+
+
 def core_reset_run():
     """Core resets in mid-traffic with m_axis_tready toggling, with a register access and a symbol in the
     first cycle after each; the bench then resets the core at each phase of a register access."""
@@ -1052,6 +1099,7 @@ RUNS = {
     "reg_reset": reg_reset_run,
     "early_marker": early_marker_run,
     "core_reset_ack": core_reset_ack_run,
+    "saturation": saturation_run,
 }
 
 

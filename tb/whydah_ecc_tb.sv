@@ -38,6 +38,7 @@ module whydah_ecc_tb;
   localparam int EVENT_CORE_RESET = 7;
   localparam int EVENT_REG_RESET = 8;
   localparam int EVENT_TREADY = 9;
+  localparam int EVENT_REPEAT = 10;
 
   // m_axis_tready modes
   localparam int READY_LOW = 0;
@@ -137,6 +138,10 @@ module whydah_ecc_tb;
   logic [31:0] counter_words [2 * COUNTER_COUNT];
   int stim_count;
   int expect_count;
+  int pass_count;
+  int repeat_symbol;
+  int repeat_beat;
+  int expect_total;
   int event_count;
   int event_kind [EVENT_DEPTH];
   int event_index [EVENT_DEPTH];
@@ -150,6 +155,7 @@ module whydah_ecc_tb;
   feed_state_e feed_state;
   feed_state_e reset_return_state;
   int stim_next;
+  int pass_next;
   int event_next;
   bit events_done;
   int gap_left;
@@ -264,8 +270,9 @@ module whydah_ecc_tb;
   endfunction
 
   function automatic string progress_text();
-    return $sformatf("feeder state %0d at symbol %0d of %0d, %0d of %0d beats checked, register queue %0d/%0d",
-                     feed_state, stim_next, stim_count, expect_next, expect_count, csr_head, csr_tail);
+    return $sformatf("feeder state %0d at symbol %0d of %0d in pass %0d of %0d, %0d of %0d beats checked, register queue %0d/%0d",
+                     feed_state, stim_next, stim_count, pass_next + 1, pass_count, expect_next, expect_total, csr_head,
+                     csr_tail);
   endfunction
 
   // Case loading
@@ -299,11 +306,18 @@ module whydah_ecc_tb;
     end
 
     watchdog_cycles = DEFAULT_WATCHDOG;
+    pass_count = 1;
+    repeat_symbol = 0;
+    repeat_beat = 0;
     event_count = 0;
     word = 0;
     while (word + EVENT_WORDS <= CONTROL_DEPTH && control_words[word] !== CONTROL_END) begin
       if (control_words[word] == EVENT_WATCHDOG) begin
         watchdog_cycles = int'(control_words[word + 2]);
+      end else if (control_words[word] == EVENT_REPEAT) begin
+        pass_count = int'(control_words[word + 2]);
+        repeat_symbol = int'(control_words[word + 3]);
+        repeat_beat = int'(control_words[word + 4]);
       end else begin
         event_kind[event_count] = int'(control_words[word]);
         event_index[event_count] = int'(control_words[word + 1]);
@@ -320,8 +334,9 @@ module whydah_ecc_tb;
       report_error($sformatf("case %s has no stimulus or no expected beats", case_folder));
       finish_run();
     end
-    $display("case %s: %0d symbols, %0d beats, %0d events, watchdog %0d cycles", case_folder, stim_count,
-             expect_count, event_count, watchdog_cycles);
+    expect_total = repeat_beat + (expect_count - repeat_beat) * pass_count;
+    $display("case %s: %0d symbols, %0d beats, %0d events, %0d passes, watchdog %0d cycles", case_folder, stim_count,
+             expect_count, event_count, pass_count, watchdog_cycles);
   endtask
 
   // Register-port operations queued by events
@@ -419,9 +434,15 @@ module whydah_ecc_tb;
     if (feed_state != FEED_RUN) begin
       return;
     end
+    // Later passes send the repeated part's symbols alone, since events belong to the first
     if (stim_words[stim_next] === STIM_END) begin
-      feed_state = FEED_DONE;
-      return;
+      if (pass_next + 1 >= pass_count) begin
+        feed_state = FEED_DONE;
+        return;
+      end
+      pass_next++;
+      stim_next = repeat_symbol;
+      gap_left = int'(stim_words[stim_next][31:24]);
     end
     if (gap_left > 0) begin
       gap_left--;
@@ -509,14 +530,22 @@ module whydah_ecc_tb;
     endcase
   endfunction
 
+  // Beats of later passes repeat those of the first from repeat_beat on
+  function automatic int expect_slot(input int index);
+    if (index < expect_count) begin
+      return index;
+    end
+    return repeat_beat + (index - repeat_beat) % (expect_count - repeat_beat);
+  endfunction
+
   task automatic check_beat(input logic [40:0] got);
     logic [40:0] want;
-    if (expect_next >= expect_count) begin
+    if (expect_next >= expect_total) begin
       report_error($sformatf("beat after the last expected one: tlast %0d tuser %02h tdata %08h", got[40],
                              got[39:32], got[31:0]));
       return;
     end
-    want = expect_beats[expect_next];
+    want = expect_beats[expect_slot(expect_next)];
     if (got !== want) begin
       report_error($sformatf("beat %0d (%s): expected tlast %0d tuser %02h tdata %08h, got tlast %0d tuser %02h tdata %08h",
                              expect_next, beat_place(expect_next), want[40], want[39:32], want[31:0], got[40],
@@ -1305,7 +1334,7 @@ module whydah_ecc_tb;
   endtask
 
   function automatic bit traffic_done();
-    return feed_state == FEED_DONE && expect_next >= expect_count && csr_queue_idle();
+    return feed_state == FEED_DONE && expect_next >= expect_total && csr_queue_idle();
   endfunction
 
   task automatic report_set_cycles();
@@ -1341,6 +1370,7 @@ module whydah_ecc_tb;
     reset_assert_cycle = 0;
     core_reset_count = 0;
     stim_next = 0;
+    pass_next = 0;
     event_next = 0;
     events_done = 0;
     gap_left = 0;
