@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=early_marker",
-      "+test=core_reset_ack"
+      "+test=core_reset_ack",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",
