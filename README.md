@@ -77,9 +77,12 @@ synthesis, of which 34,736 are kept, and 8,755 repair buffers, 159 port buffers,
 clock-tree cells, 1,236 SRAM hold delays and 330 antenna diodes added by the flow (`make
 cell-sources`).
 
-Signoff's mutants check leaves five survivors on the frozen RTL (run 14, and the same five in a
+Signoff's mutants check left five survivors on the frozen RTL (run 14, and the same five in a
 later `--only mutants` run on that RTL). Three are proved to change no output, one is argued and not
-proved, and one is a gap in the bench.
+proved, and one was a gap in the bench. The saturation run now catches that one, bit 15 of
+ROWS_FAILED. With it in the bench, `signoff run signoff/whydah_ecc.toml --only mutants -j 2` catches
+28 of 30 mutants over all modules and 18 of 20 in control logic (93% and 90%), and the check took
+25.5 minutes.
 
 | survivor, as signoff names it | result |
 |---|---|
@@ -87,7 +90,7 @@ proved, and one is a gap in the bench.
 | rtl/col_erasure.sv:325: 'count_q < ERASURE_LIMIT' stuck at 1, in the logic of u_col_decoder.u_erasure.found | proved (`erasure_limit`) |
 | rtl/sram_dp_256x16.sv:67: u_rowbuf2.b_read_pending_q is never reset | proved with test_mode low (`rowbuf_pending`) |
 | rtl/candidate_select.sv:199: bit 0 of the constant in 'length_q[complete_tag_q] <= 4'(ROW_T)' inverted, in candidate_ok | argued, not proved |
-| rtl/gated_register.sv:38: bit 3 of u_csr_bridge.g_counter[3].u_count.g_leaf[2].leaf_q stuck at 0, which is bit 15 of ROWS_FAILED | not caught |
+| rtl/gated_register.sv:38: bit 3 of u_csr_bridge.g_counter[3].u_count.g_leaf[2].leaf_q stuck at 0, which is bit 15 of ROWS_FAILED | caught by the saturation run |
 
 `make mutant-proofs` runs the proofs in `formal/` with SymbiYosys, outside CI. Each applies the
 mutation that signoff names to the RTL as read_slang reads it, using Yosys's `mutate` on the same
@@ -111,9 +114,31 @@ output is not checked.
 The length check passes a candidate with L = 7 only if it also has seven roots. A locator of
 degree 6 or less that is not zero has at most six roots, and a zero locator gives all 240
 positions, which the 3-bit root count holds as 0. This rests on that algebra, which a solver would
-have to rediscover over the 240 Chien positions, so it is argued and not proved. Bit 15 of
-ROWS_FAILED needs 32,768 failed rows, about two minutes of simulation, which the bench's time
-budget does not allow. The csr run takes another counter through its saturation instead.
+have to rediscover over the 240 Chien positions, so it is argued and not proved.
+
+Bit 15 of ROWS_FAILED first rises at the 32,768th failed row. A row takes 240 cycles at one symbol
+a cycle, the most that the read channel sends, so no stimulus counts failed rows faster. The
+saturation run sends one set of 32 failed rows 2,049 times with nothing in between and checks
+every set's beats, and at the end ROWS_FAILED (65,568 failed rows) must read 0xFFFF and then 0.
+COLS_CORRECTED saturates on the way. We measured the run with signoff's own simulators:
+
+| run | core cycles | processor time | signoff's time-out for one run |
+|---|---|---|---|
+| saturation, RTL (`signoff run signoff/whydah_ecc.toml --only design,bench`) | 15.74 million | 160 s | 40 min (10 min, patience 4) |
+| saturation, gate level from two random starts, on a netlist synthesized for this measurement | 15.74 million | 363 s and 378 s | 80 min (20 min, patience 4) |
+| row_pattern of the ECO revision, RTL (`signoff run signoff/whydah_ecc_eco.toml --only design,bench`) | 31.5 million | 299 s | 40 min |
+
+The measurement netlist came from a plain Yosys run (read_slang, `synth -flatten -noabc`, ABC on the
+kit's slow Liberty) with 25,193 cells, about two thirds of the flow's synthesized cells, and was
+simulated by `signoff run --only gatesim` on a scratch configuration that names it. The flow's
+netlists were not simulated with this run. The gate-level model folds buffers and inverters, so we
+expect the final netlist to take well under twice these times, far inside the time-out. The run
+does lift the bench's total from 7 s to about 167 s of processor time, over the 40 s that signoff
+advises, and signoff prints a note. Every surviving mutant repeats it, as do gatesim's eight
+simulations of each run and coverage, so those checks take minutes longer. Coverage was not run
+with it.
+With bit 15 of ROWS_FAILED held at 0 by a temporary edit of csr_bridge's counter input, the run
+read 32 against 65,535 expected and failed, while the other eleven runs passed.
 
 ## Using it
 
@@ -189,10 +214,16 @@ figures below come from the full sign-off runs of run 24 on each configuration (
 
 No mutant of either draw falls in the changed logic. The new tests were seen to fail on the base
 RTL, on ECO 1 alone for the counter, and on copies with the phase-two mask changed, the counter's
-event left out of the clock enable, or an increment or a clear lost when it meets a read. The
-counter's saturation is not tested: it takes 65,535 rows decided by a test pattern, about four
-minutes of simulation, and a copy that never saturates passes the bench. Its logic is that of the
-other counters, whose saturation the csr run tests on SETS_DROP_MARKER.
+event left out of the clock enable, or an increment or a clear lost when it meets a read.
+
+The saturation run joined the bench after run 24, so ECO 1's bench now has 12 runs and passes 16
+of 16 items (`signoff run signoff/whydah_ecc_eco1.toml --only design,bench`). The ECO revision's
+bench would have 13, one more than signoff allows, so there the row_pattern run takes the saturation
+run's place. After its own checks it sends a set of 16 rows decided by a test pattern and 16 failed
+rows 4,097 times, and ROWS_PATTERN and ROWS_FAILED must both read 0xFFFF. It takes 299 s on the ECO
+revision's RTL (table above), and the ECO revision's bench passes 16 of 16 items. A copy whose
+ROWS_PATTERN never saturates read 16 against 65,535 there and failed. Gate-level simulation,
+coverage and mutants of the ECO configurations have not been run with these runs.
 
 `make eco1` and `make eco2` implement each ECO on the routed database of the revision before it
 by script (eco/eco1.tcl and eco/eco2.tcl, written by eco/eco_cone.py from the synthesized
