@@ -135,8 +135,9 @@ netlists were not simulated with this run. The gate-level model folds buffers an
 expect the final netlist to take well under twice these times, far inside the time-out. The run
 does lift the bench's total from 7 s to about 167 s of processor time, over the 40 s that signoff
 advises, and signoff prints a note. Every surviving mutant repeats it, as do gatesim's eight
-simulations of each run and coverage, so those checks take minutes longer. Coverage was not run
-with it.
+simulations of each run and coverage, so those checks take minutes longer. With it, `--only
+lock,coverage -j 2` passed in 3.3 minutes at 99.1% of lines and 98.1% of branches, the same as
+before.
 With bit 15 of ROWS_FAILED held at 0 by a temporary edit of csr_bridge's counter input, the run
 read 32 against 65,535 expected and failed, while the other eleven runs passed.
 
