@@ -223,8 +223,10 @@ bench would have 13, one more than signoff allows, so there the row_pattern run 
 run's place. After its own checks it sends a set of 16 rows decided by a test pattern and 16 failed
 rows 4,097 times, and ROWS_PATTERN and ROWS_FAILED must both read 0xFFFF. It takes 299 s on the ECO
 revision's RTL (table above), and the ECO revision's bench passes 16 of 16 items. A copy whose
-ROWS_PATTERN never saturates read 16 against 65,535 there and failed. Gate-level simulation,
-coverage and mutants of the ECO configurations have not been run with these runs.
+ROWS_PATTERN never saturates read 16 against 65,535 there and failed. `signoff run
+signoff/whydah_ecc_eco.toml --only mutants -j 2` catches 28 of 30 and 18 of 20, with bit 15 of
+ROWS_FAILED caught by the row_pattern run, and took 45.3 minutes. Gate-level simulation and
+coverage of the ECO configurations, and mutants of ECO 1, have not been run with these runs.
 
 `make eco1` and `make eco2` implement each ECO on the routed database of the revision before it
 by script (eco/eco1.tcl and eco/eco2.tcl, written by eco/eco_cone.py from the synthesized
