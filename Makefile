@@ -33,8 +33,11 @@ FORCE:
 .PHONY: synth
 synth: $(FLOW_DIR)/1_synth.v
 
-$(STAMP_DIR)/synth: $(DESIGN_JSON) $(RTL_FILES) flow/config.mk FORCE
-	$(hash_inputs)
+# Synthesis reads only the file list of design.json, so a new bench run leaves the layout alone
+$(STAMP_DIR)/synth: $(RTL_FILES) flow/config.mk FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ echo "files: $(RTL_FILES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	rm -rf $(ORFS_DIR)
