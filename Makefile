@@ -187,7 +187,7 @@ own-checks: $(FLOW_DIR)/6_final.odb
 # base, ECO 1 and the ECO revision. It compares the committed views with the built ones. Each
 # revision's steps run as soon as its database is built, beside the layout of the next one, up to
 # SIGNOFF_JOBS at once. Every step runs even when another fails, and the target fails if any did.
-SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco
+SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco1_metal whydah_ecc_eco
 # A release run of the base at 6 cores peaked at 14.2 GB and the ECO revision's at 15.4 GB (run 25),
 # so two steps and an ECO layout fit in 47 GB, and three sign-off runs beside other work did not.
 SIGNOFF_JOBS ?= 2
@@ -207,6 +207,12 @@ signoff-whydah_ecc: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES)
 
 signoff-whydah_ecc_eco1: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
 	signoff run signoff/whydah_ecc_eco1.toml -j $(SIGNOFF_THREADS)
+
+signoff-whydah_ecc_eco1_metal: $(FLOW_DIR)/eco1_metal/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
+	status=0; \
+	$(MAKE) eco1-metal-checks || status=1; \
+	signoff run signoff/whydah_ecc_eco1_metal.toml -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
 
 signoff-whydah_ecc_eco: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gds $(FLOW_DIR)/eco2/1_synth.v \
   $(whydah_ecc_eco_FILES)
@@ -310,8 +316,10 @@ $(FLOW_DIR)/$(1)/6_final.odb: $(FLOW_DIR)/$(1)/6_1_edit.odb
 	  || { tail -30 $(FLOW_DIR)/$(1)/logs/6_final.log; exit 1; }
 
 $(FLOW_DIR)/$(1)/6_final.def $(FLOW_DIR)/$(1)/6_final.v: $(FLOW_DIR)/$(1)/6_final.odb
+endef
 
-# KLayout finds the LEFs relative to the DEF's folder
+# GDS of an ECO layout from its DEF. KLayout finds the LEFs relative to the DEF's folder.
+define eco_stream
 $(FLOW_DIR)/$(1)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	mkdir -p $(FLOW_DIR)/$(1)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
@@ -332,18 +340,63 @@ eco2: $(FLOW_DIR)/eco2/6_final.gds
 
 $(eval $(call eco_layout,eco1,$(ECO1_INPUT)))
 $(eval $(call eco_layout,eco2,$(ECO2_INPUT)))
+$(eval $(call eco_stream,eco1))
+$(eval $(call eco_stream,eco2))
+
+# ECO 1 in the metal and via layers alone: the patch on the base's spare cells, only the changed
+# nets routed again (eco/eco1_metal.tcl). eco/eco1_metal_patch.tcl is the proved patch in the
+# database's names, written by eco/eco1_metal.py.
+ECO1_METAL_DIR := $(FLOW_DIR)/eco1_metal
+
+.PHONY: eco1-metal eco1-metal-patch eco1-metal-timing
+eco1-metal: $(ECO1_METAL_DIR)/6_final.gds
+
+eco1-metal-patch: $(FLOW_DIR)/1_synth.v
+	python3 eco/eco1_metal.py --base $(FLOW_DIR)/1_synth.v --patch eco/eco1_patch.v \
+	  --summary eco/eco1_patch.txt --output eco/eco1_metal_patch.tcl
+
+$(ECO1_METAL_DIR)/6_final.inputs: $(FLOW_DIR)/6_final.odb eco/eco1_metal.tcl eco/eco1_metal_patch.tcl \
+  $(PNR_COMMON) FORCE
+	@$(pnr_stamp)
+
+$(ECO1_METAL_DIR)/6_final.odb: $(ECO1_METAL_DIR)/6_final.inputs
+	mkdir -p $(ECO1_METAL_DIR)/logs
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO1_METAL_DIR) ECO_THREADS=$(ECO_THREADS) METAL_DB=$(FLOW_DIR)/6_final.odb \
+	  openroad -no_init -exit eco/eco1_metal.tcl > $(ECO1_METAL_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -30 $(ECO1_METAL_DIR)/logs/6_final.log; exit 1; }
+
+$(ECO1_METAL_DIR)/6_final.def $(ECO1_METAL_DIR)/6_final.v: $(ECO1_METAL_DIR)/6_final.odb
+
+$(eval $(call eco_stream,eco1_metal))
+
+# Setup, hold and electrical limits on the extracted result, as a first look before sign-off
+eco1-metal-timing: $(ECO1_METAL_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO1_METAL_DIR) ECO_THREADS=$(ECO_THREADS) EXTRACT_DB=$< \
+	  SPEF_PREFIX=$(ECO1_METAL_DIR)/parasitics/final openroad -no_init -exit flow/eco_extract.tcl \
+	  > $(ECO1_METAL_DIR)/logs/extract.log 2>&1 || { tail -30 $(ECO1_METAL_DIR)/logs/extract.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO1_METAL_DIR) ECO_THREADS=$(ECO_THREADS) TIMING_DB=$< \
+	  TIMING_SPEF=$(ECO1_METAL_DIR)/parasitics/final openroad -no_init -exit eco/eco1_metal_timing.tcl \
+	  > $(ECO1_METAL_DIR)/logs/timing.log 2>&1 || { tail -30 $(ECO1_METAL_DIR)/logs/timing.log; exit 1; }
+	grep -E "^(func|shift) (slow|fast):" $(ECO1_METAL_DIR)/logs/timing.log
 
 # Scan shift through every chain, and registers on each clock leaf of csr_bridge and col_decoder
 # against IHP's fan-out limit of 8, and the clock report, on both ECO databases
-.PHONY: eco-checks
-eco-checks: $(FLOW_DIR)/eco1/6_final.odb $(FLOW_DIR)/eco2/6_final.odb
-	mkdir -p $(FLOW_DIR)/eco1/reports/own $(FLOW_DIR)/eco2/reports/own
-	status=0; \
-	for eco in eco1 eco2; do \
+eco_checks = for eco in $(1); do \
+	  mkdir -p $(FLOW_DIR)/$$eco/reports/own; \
 	  $(call own_check,$(FLOW_DIR)/$$eco/reports/own/scan_shift.log,scripts/scan_shift.sh $(FLOW_DIR)/$$eco/6_final.odb) \
 	  $(call own_check,$(FLOW_DIR)/$$eco/reports/own/clock_leaves.log,CLOCK_DB=$(FLOW_DIR)/$$eco/6_final.odb MAX_LEAF_SINKS=8 openroad -no_init -exit scripts/clock_leaves.tcl) \
 	  $(call own_check,$(FLOW_DIR)/$$eco/reports/own/clock_report.log,CLOCK_DB=$(FLOW_DIR)/$$eco/6_final.odb QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$$eco openroad -no_init -exit scripts/clock_report.tcl) \
-	done; \
+	done;
+
+.PHONY: eco-checks eco1-metal-checks
+eco-checks: $(FLOW_DIR)/eco1/6_final.odb $(FLOW_DIR)/eco2/6_final.odb
+	status=0; \
+	$(call eco_checks,eco1 eco2) \
+	exit $$status
+
+eco1-metal-checks: $(ECO1_METAL_DIR)/6_final.odb
+	status=0; \
+	$(call eco_checks,eco1_metal) \
 	exit $$status
 
 # The closure summary, doc/closure.rst, from the sign-off reports and own-check logs of a full
