@@ -356,14 +356,17 @@ eco1-metal-patch: $(FLOW_DIR)/1_synth.v
 	  --summary eco/eco1_patch.txt --output eco/eco1_metal_patch.tcl
 
 $(ECO1_METAL_DIR)/6_final.inputs: $(FLOW_DIR)/6_final.odb eco/eco1_metal.tcl eco/eco1_metal_patch.tcl \
-  $(PNR_COMMON) FORCE
+  flow/eco_extract.tcl flow/spef_drop.py $(PNR_COMMON) FORCE
 	@$(pnr_stamp)
 
 $(ECO1_METAL_DIR)/6_final.odb: $(ECO1_METAL_DIR)/6_final.inputs
 	mkdir -p $(ECO1_METAL_DIR)/logs
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO1_METAL_DIR) ECO_THREADS=$(ECO_THREADS) EXTRACT_DB=$(FLOW_DIR)/6_final.odb \
+	  SPEF_PREFIX=$(ECO1_METAL_DIR)/parasitics/input openroad -no_init -exit flow/eco_extract.tcl \
+	  > $(ECO1_METAL_DIR)/logs/extract_input.log 2>&1 || { tail -30 $(ECO1_METAL_DIR)/logs/extract_input.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO1_METAL_DIR) ECO_THREADS=$(ECO_THREADS) METAL_DB=$(FLOW_DIR)/6_final.odb \
-	  openroad -no_init -exit eco/eco1_metal.tcl > $(ECO1_METAL_DIR)/logs/6_final.log 2>&1 \
-	  || { tail -30 $(ECO1_METAL_DIR)/logs/6_final.log; exit 1; }
+	  METAL_SPEF=$(ECO1_METAL_DIR)/parasitics/input openroad -no_init -exit eco/eco1_metal.tcl \
+	  > $(ECO1_METAL_DIR)/logs/6_final.log 2>&1 || { tail -30 $(ECO1_METAL_DIR)/logs/6_final.log; exit 1; }
 
 $(ECO1_METAL_DIR)/6_final.def $(ECO1_METAL_DIR)/6_final.v: $(ECO1_METAL_DIR)/6_final.odb
 

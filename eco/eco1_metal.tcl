@@ -455,14 +455,37 @@ foreach entry $patch_cells {
   }
 }
 
-# Nets over the fanout limit get spare buffers: the farthest load and its nearest neighbours
-# share one, until the driver is within the limit
+# Nets over the fanout limit get spare buffers. The loads with the least setup slack stay on the
+# driver, and the rest go in groups of neighbours, the farthest first, each behind the spare
+# buffer nearest to it. Slack comes from placement estimates here, which serve to rank the loads.
+proc setup_slack {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set slack [expr { $pin eq "" ? "" : [get_property $pin slack_max] }]
+  return [expr { [string is double -strict $slack] ? $slack : 1e30 }]
+}
+
+set critical_slack 0.5
 proc split_fanout {net} {
-  set driver [driver_of $net]
-  set origin [pin_point $driver]
   set loads [signal_loads $net]
-  set buffers 0
-  while { [llength $loads] + $buffers > $::max_fanout } {
+  if { [llength $loads] <= $::max_fanout } {
+    return
+  }
+  set origin [pin_point [driver_of $net]]
+  set most_buffers [expr { int(ceil(([llength $loads] - $::max_fanout) / double($::max_fanout - 1))) }]
+  estimate_parasitics -placement
+  set by_slack [lsort -real -index 0 [lmap iterm $loads { list [setup_slack $iterm] $iterm }]]
+  set kept {}
+  foreach entry [lrange $by_slack 0 [expr { $::max_fanout - $most_buffers - 1 }]] {
+    if { [lindex $entry 0] < $::critical_slack } {
+      lappend kept $entry
+    }
+  }
+  foreach entry $kept {
+    puts [format "eco1 metal: %s/%s stays on %s, setup slack %.3f ns on placement estimates" \
+      [[[lindex $entry 1] getInst] getName] [[[lindex $entry 1] getMTerm] getName] [$net getName] [lindex $entry 0]]
+  }
+  set loads [lmap entry [lrange $by_slack [llength $kept] end] { lindex $entry 1 }]
+  while { [llength $loads] > 0 } {
     set far_load [lindex [lsort -integer -decreasing -index 0 [lmap iterm $loads {
       list [distance [pin_point $iterm] $origin] $iterm
     }]] 0 1]
@@ -503,7 +526,6 @@ proc split_fanout {net} {
       move_pin $iterm $branch
     }
     touch $branch
-    incr buffers
     lappend ::buffered [list [$net getName] [$buffer getName] [llength $group]]
     set loads [lrange [lmap entry $by_distance { lindex $entry 1 }] [llength $group] end]
   }
@@ -532,6 +554,138 @@ foreach entry $buffered {
   dict incr used sg13g2_buf_4
 }
 puts "eco1 metal: spares used [join [lmap {master count} $used { string cat $count " " $master }] {, }]"
+
+# Timing of the patched netlist: the base's extracted parasitics, with placement estimates for the
+# nets that the edits made or changed, whose extracted networks lack their new pins
+file mkdir $output_dir/parasitics
+proc read_parasitics {stage} {
+  global block pins_before touched output_dir
+  estimate_parasitics -placement
+  set changed {}
+  foreach name [dict keys $touched] {
+    if { [dict exists $pins_before $name] && [$block findNet $name] ne "NULL" } {
+      lappend changed $name
+    }
+  }
+  set file [open $output_dir/parasitics/changed.txt w]
+  puts $file [join $changed \n]
+  close $file
+  foreach corner {slow fast} {
+    exec python3 flow/spef_drop.py $::env(METAL_SPEF)_$corner.spef $output_dir/parasitics/edited_$corner.spef \
+      $output_dir/parasitics/changed.txt
+    read_spef -corner $corner $output_dir/parasitics/edited_$corner.spef
+  }
+  # Sign-off holds slew to the Liberty limit
+  set_max_transition 2.5 [current_design]
+  report_slack $stage
+}
+read_parasitics "eco1 metal after the edits"
+
+# Setup repair in metal alone: on a path below the margin through a changed net, a load that sits
+# behind a buffer moves up to the buffer's input net, where that net has room and the buffer keeps
+# another load, so that the path skips the buffer. Each round judges its moves on fresh
+# parasitics, and a move that did not pay goes back, as does a round that costs hold.
+set repair_margin 0.1
+proc bypass_candidates {} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::repair_margin -group_path_count 100 -endpoint_path_count 1] {
+    set changed 0
+    set found {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if { $iterm eq "NULL" } {
+        set previous ""
+        continue
+      }
+      if { [$iterm getNet] ne "NULL" && [dict exists $::touched [[$iterm getNet] getName]] } {
+        set changed 1
+      }
+      if { $previous ne "" && [$iterm isInputSignal] && [$iterm getInst] ne $previous } {
+        set input_net [[$previous findITerm A] getNet]
+        if { [llength [signal_loads $input_net]] < $::max_fanout && [llength [signal_loads [$iterm getNet]]] > 1 } {
+          lappend found $iterm $previous
+        }
+      }
+      set previous [expr { [$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+                           ? [$iterm getInst] : "" }]
+    }
+    if { $changed } {
+      foreach {iterm buffer} $found {
+        dict set candidates $iterm [list $buffer [get_property $path endpoint]]
+      }
+    }
+  }
+  return $candidates
+}
+
+proc endpoint_slack {pin} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+}
+
+proc worst_hold {} {
+  set worst 1e30
+  foreach corner [sta::scenes] {
+    set worst [expr { min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9) }]
+  }
+  return $worst
+}
+
+set bypassed {}
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates [bypass_candidates]
+  if { [dict size $candidates] == 0 } {
+    break
+  }
+  set hold_before [worst_hold]
+  set moves {}
+  set used_nets {}
+  dict for {iterm entry} $candidates {
+    lassign $entry buffer endpoint
+    set input_net [[$buffer findITerm A] getNet]
+    # One move a net in a round, so that no net passes the fanout limit
+    if { [lsearch -exact $used_nets $input_net] >= 0 || [lsearch -exact $used_nets [$iterm getNet]] >= 0 } {
+      continue
+    }
+    lappend used_nets $input_net [$iterm getNet]
+    lappend moves [list $iterm [$iterm getNet] $input_net $endpoint [endpoint_slack $endpoint]]
+    move_pin $iterm $input_net
+  }
+  read_parasitics "eco1 metal after bypass round $round"
+  set undo {}
+  if { [worst_hold] < min($hold_before, 0.05) } {
+    puts [format "eco1 metal: bypass round %d takes hold from %.3f to %.3f ns, undone" $round $hold_before [worst_hold]]
+    set undo $moves
+  } else {
+    foreach move $moves {
+      lassign $move iterm old_net new_net endpoint before
+      set after [endpoint_slack $endpoint]
+      if { $after < $before + 0.005 } {
+        lappend undo $move
+      } else {
+        lappend bypassed [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$new_net getName] \
+          [get_full_name $endpoint] $before $after]
+      }
+    }
+  }
+  foreach move $undo {
+    lassign $move iterm old_net
+    move_pin $iterm $old_net
+  }
+  puts "eco1 metal: bypass round $round, [llength $moves] moves tried, [expr { [llength $moves] - [llength $undo] }] kept"
+  if { [llength $undo] > 0 } {
+    read_parasitics "eco1 metal after bypass round $round, failed moves undone"
+  }
+  if { [llength $undo] == [llength $moves] } {
+    break
+  }
+}
+foreach entry $bypassed {
+  lassign $entry pin net endpoint before after
+  puts [format "eco1 metal: %s moved to %s, %s from %.3f to %.3f ns" $pin $net $endpoint $before $after]
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
 
 # No cell of the base may be added, removed, moved, turned or resized
 proc placement_changes {} {
@@ -563,6 +717,7 @@ proc stop_on_placement_changes {stage} {
 stop_on_placement_changes "the edits"
 
 # Nets whose pins changed, new nets and emptied nets
+set touched [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
