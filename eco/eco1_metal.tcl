@@ -163,7 +163,9 @@ foreach entry $patch_cells {
 }
 
 # Spares by cost: the distance to every connection, a patch net's other end once placed. Each
-# round the cheapest cell and spare are joined.
+# round the cheapest cell and spare are joined. A patch net counts eight times, because its
+# driver is a size-1 gate: in a first trial a nor4_1 that drove its multiplexer 220 um away took
+# 1.79 ns at 1.98 ns of slew.
 set chosen [dict create]
 set taken [dict create]
 proc spare_cost {name spare} {
@@ -178,7 +180,7 @@ proc spare_cost {name spare} {
     }
     foreach end $ends {
       if { $end ne $name && [dict exists $::chosen $end] } {
-        incr cost [distance $point [inst_point [dict get $::chosen $end]]]
+        incr cost [expr { 8 * [distance $point [inst_point [dict get $::chosen $end]]] }]
       }
     }
   }
