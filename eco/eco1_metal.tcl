@@ -583,15 +583,15 @@ proc read_parasitics {stage} {
 }
 read_parasitics "eco1 metal after the edits"
 
-# Setup repair in metal alone: on a path below the margin through a changed net, a load that sits
-# behind a buffer moves up to the buffer's input net, where that net has room and the buffer keeps
-# another load, so that the path skips the buffer. Each round judges its moves on fresh
-# parasitics, and a move that did not pay goes back, as does a round that costs hold.
+# Setup repair in metal alone: on a path below the margin, a load that sits behind a buffer moves
+# up to the buffer's input net, where that net has room and the buffer keeps another load, so that
+# the path skips the buffer. Each round judges its moves on fresh parasitics, and a move that did
+# not pay goes back, as does a round that costs hold. Paths of the base are repaired too: base
+# 1.1's final database came with one chien_lanes endpoint at -0.092 ns on our extraction.
 set repair_margin 0.1
 proc bypass_candidates {} {
   set candidates {}
   foreach path [find_timing_paths -path_delay max -slack_max $::repair_margin -group_path_count 100 -endpoint_path_count 1] {
-    set changed 0
     set found {}
     set previous ""
     foreach point [get_property $path points] {
@@ -600,22 +600,18 @@ proc bypass_candidates {} {
         set previous ""
         continue
       }
-      if { [$iterm getNet] ne "NULL" && [dict exists $::touched [[$iterm getNet] getName]] } {
-        set changed 1
-      }
       if { $previous ne "" && [$iterm isInputSignal] && [$iterm getInst] ne $previous } {
         set input_net [[$previous findITerm A] getNet]
-        if { [llength [signal_loads $input_net]] < $::max_fanout && [llength [signal_loads [$iterm getNet]]] > 1 } {
+        if { [$input_net getSigType] ne "CLOCK" && [[$iterm getNet] getSigType] ne "CLOCK"
+             && [llength [signal_loads $input_net]] < $::max_fanout && [llength [signal_loads [$iterm getNet]]] > 1 } {
           lappend found $iterm $previous
         }
       }
       set previous [expr { [$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
                            ? [$iterm getInst] : "" }]
     }
-    if { $changed } {
-      foreach {iterm buffer} $found {
-        dict set candidates $iterm [list $buffer [get_property $path endpoint]]
-      }
+    foreach {iterm buffer} $found {
+      dict set candidates $iterm [list $buffer [get_property $path endpoint]]
     }
   }
   return $candidates
