@@ -325,7 +325,9 @@ $(FLOW_DIR)/$(1)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 	  --lef-files $(PNR_LEFS) --reference-dir $(FLOW_DIR)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(FLOW_DIR)/$(1)/6_final.gds: $(FLOW_DIR)/$(1)/6_final.def $(FLOW_DIR)/$(1)/klayout.lyt $(PNR_GDS)
+# The database is named too: the DEF has no recipe of its own, so a remade database left an older
+# GDS standing
+$(FLOW_DIR)/$(1)/6_final.gds: $(FLOW_DIR)/$(1)/6_final.odb $(FLOW_DIR)/$(1)/6_final.def $(FLOW_DIR)/$(1)/klayout.lyt $(PNR_GDS)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=whydah_ecc -rd in_def=$(FLOW_DIR)/$(1)/6_final.def \
 	  -rd in_files="$(PNR_GDS)" -rd seal_file="" -rd out_file=$$@ \

@@ -141,6 +141,8 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make ir-sources` | sign-off's IR feed points at the chip's TopMetal2 straps, from the power grid |
 | `make mutant-proofs`, `make mutant-proofs-test` | proofs of three surviving mutants, and their broken variants |
 | `make eco1`, `make eco2`, `make eco-checks` | the ECO layouts on the routed base, and the scan shift, clock leaves and clock report on both |
+| `make eco1-metal`, `make eco1-metal-timing`, `make eco1-metal-checks` | ECO 1 on the base's spare cells in the metal and via layers alone (build/flow/eco1_metal), its extracted timing, and the same three own checks on it |
+| `make eco1-metal-patch` | eco/eco1_metal_patch.tcl, the proved patch in the database's names, from eco/eco1_patch.v |
 | `make signoff` | every stage to GDS, both ECO stages, the views of both revisions, our own checks, and sign-off on the base, ECO 1 and the ECO revision, each revision's as soon as its database is built (`SIGNOFF_JOBS` steps at once, 2, with `SIGNOFF_THREADS` cores each, 6) |
 | `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
@@ -284,7 +286,11 @@ in `make signoff`. It is not signed off. Base 1.1 has been built to GDS once (ru
 its sign-off, record or release runs, views, own checks or ECO revisions has been made. The
 committed views and runs/signoff.csv are still release 1.0.1's, so `make signoff` on main is
 expected to fail `rebuilt` and `record` on the base until base 1.1's views and rows are committed.
-The metal-only ECO 1 has no script yet. Release 1.0.1 is the release to use.
+`make eco1-metal` makes ECO 1 in the metal and via layers alone on base 1.1's final database: it
+takes 75 of the spare cells (the 69 cells of the proved patch, 5 buf_4 for the fan-out of
+phase_two_q and one diode), moves 4 loads of the base ahead of their buffers for setup, and
+routes only the changed nets, with no cell added, removed, moved or resized (run 27).
+Release 1.0.1 is the release to use.
 
 ## Layout of the repository
 
