@@ -586,8 +586,8 @@ read_parasitics "eco1 metal after the edits"
 # Setup repair in metal alone: on a path below the margin, a load that sits behind a buffer moves
 # up to the buffer's input net, where that net has room and the buffer keeps another load, so that
 # the path skips the buffer. Each round judges its moves on fresh parasitics, and a move that did
-# not pay goes back, as does a round that costs hold. Paths of the base are repaired too: base
-# 1.1's final database came with one chien_lanes endpoint at -0.092 ns on our extraction.
+# not pay goes back, as does a round that costs hold. Paths of the base are repaired too: a first
+# final database of base 1.1 came with one chien_lanes endpoint at -0.092 ns on our extraction.
 set repair_margin 0.1
 proc bypass_candidates {} {
   set candidates {}
