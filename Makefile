@@ -211,9 +211,11 @@ signoff-whydah_ecc: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES)
 signoff-whydah_ecc_eco1: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
 	signoff run signoff/whydah_ecc_eco1.toml -j $(SIGNOFF_THREADS)
 
-signoff-whydah_ecc_eco1_metal: $(FLOW_DIR)/eco1_metal/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
+signoff-whydah_ecc_eco1_metal: $(FLOW_DIR)/eco1_metal/6_final.gds $(FLOW_DIR)/eco1/1_synth.v \
+  $(whydah_ecc_eco1_metal_FILES)
 	status=0; \
 	$(MAKE) eco1-metal-checks || status=1; \
+	$(MAKE) views-eco1-metal-check || status=1; \
 	signoff run signoff/whydah_ecc_eco1_metal.toml -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 

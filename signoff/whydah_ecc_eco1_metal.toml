@@ -3,6 +3,19 @@ include = ["signoff/whydah_ecc.limits.toml", "signoff/whydah_ecc.sources.toml"]
 design = "build/eco1/design.json"
 patience = 4
 
+# Hand-off views of the metal-only revision (make views-eco1-metal-update), held equal to the rebuilt ones
+[[rebuilt]]
+committed = "views/whydah_ecc_eco1_metal.lef"
+built = "build/views/whydah_ecc_eco1_metal/whydah_ecc_eco1_metal.lef"
+
+[[rebuilt]]
+committed = "views/whydah_ecc_eco1_metal_slow.lib"
+built = "build/views/whydah_ecc_eco1_metal/whydah_ecc_eco1_metal_slow.lib"
+
+[[rebuilt]]
+committed = "views/whydah_ecc_eco1_metal_fast.lib"
+built = "build/views/whydah_ecc_eco1_metal/whydah_ecc_eco1_metal_fast.lib"
+
 # Layout: the patch on the base's spare cells, the changed nets routed again (make eco1-metal)
 [files]
 synth = "build/flow/eco1/1_synth.v"
