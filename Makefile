@@ -19,11 +19,12 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 STAGE_COMMON := flow/common.tcl constraints/func.sdc
 
 # Each stage runs again only when the content of its inputs changes. The stamp holds their
-# hashes and is rewritten, and so made newer, only when one of them differs.
+# hashes and is rewritten, and so made newer, only when one of them differs. The list is written
+# to a file of the process's own, because make signoff's steps check the same stamps at once.
 define hash_inputs
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
@@ -36,8 +37,8 @@ synth: $(FLOW_DIR)/1_synth.v
 # Synthesis reads only the file list of design.json, so a new bench run leaves the layout alone
 $(STAMP_DIR)/synth: $(RTL_FILES) flow/config.mk FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ echo "files: $(RTL_FILES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "files: $(RTL_FILES)"; sha256sum $(filter-out FORCE,$^); } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	rm -rf $(ORFS_DIR)

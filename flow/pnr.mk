@@ -15,8 +15,8 @@ PNR_ENV = QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR) PLACED_DB=$(PLACED_O
 
 # A stage reruns when the content of one of its inputs changes: the list of hashes
 # is rewritten only then, and the stage depends on that list.
-pnr_stamp = mkdir -p $(dir $@); sha256sum $(filter-out FORCE,$^) > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+pnr_stamp = mkdir -p $(dir $@); sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # One openroad session a stage, its log kept beside the databases
 pnr_run = mkdir -p $(PNR_LOGS); \
