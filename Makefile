@@ -311,13 +311,25 @@ $(FLOW_DIR)/$(1)/6_1_edit.odb: $(FLOW_DIR)/$(1)/6_1_edit.inputs
 
 # The new cells' wires are only estimated in the edit session, so timing is repaired again on
 # the extracted result: ECO 1 on run 16 read +0.209 ns there and -1.191 ns extracted.
-$(FLOW_DIR)/$(1)/6_final.odb: $(FLOW_DIR)/$(1)/6_1_edit.odb
+$(FLOW_DIR)/$(1)/6_2_repair.odb: $(FLOW_DIR)/$(1)/6_1_edit.odb
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \
 	  EXTRACT_DB=$(FLOW_DIR)/$(1)/6_1_edit.odb SPEF_PREFIX=$(FLOW_DIR)/$(1)/parasitics/edit \
 	  openroad -no_init -exit flow/eco_extract.tcl > $(FLOW_DIR)/$(1)/logs/extract_edit.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1)/logs/extract_edit.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \
-	  ECO_DB=$(FLOW_DIR)/$(1)/6_1_edit.odb ECO_SPEF=$(FLOW_DIR)/$(1)/parasitics/edit ECO_NAME=6_final \
+	  ECO_DB=$(FLOW_DIR)/$(1)/6_1_edit.odb ECO_SPEF=$(FLOW_DIR)/$(1)/parasitics/edit ECO_NAME=6_2_repair \
+	  openroad -no_init -exit flow/eco_route.tcl > $(FLOW_DIR)/$(1)/logs/6_2_repair.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1)/logs/6_2_repair.log; exit 1; }
+
+# That repair's own reroute moves slack again, as in the base's post-route stage: ECO 1 on base
+# 1.1 came out at -0.013 ns (run 27). A second pass repairs on its extracted wires.
+$(FLOW_DIR)/$(1)/6_final.odb: $(FLOW_DIR)/$(1)/6_2_repair.odb
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \
+	  EXTRACT_DB=$(FLOW_DIR)/$(1)/6_2_repair.odb SPEF_PREFIX=$(FLOW_DIR)/$(1)/parasitics/repair \
+	  openroad -no_init -exit flow/eco_extract.tcl > $(FLOW_DIR)/$(1)/logs/extract_repair.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1)/logs/extract_repair.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \
+	  ECO_DB=$(FLOW_DIR)/$(1)/6_2_repair.odb ECO_SPEF=$(FLOW_DIR)/$(1)/parasitics/repair ECO_NAME=6_final \
 	  openroad -no_init -exit flow/eco_route.tcl > $(FLOW_DIR)/$(1)/logs/6_final.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1)/logs/6_final.log; exit 1; }
 
