@@ -281,3 +281,13 @@ stage does not give.
      - 0 router violations
      - \-
      - 26_flow_turnaround.rst
+   * - 27
+     - base 1.1's final database, ECO 1 in the metal and via layers on its spare cells (``make eco1-metal``, 4 threads), two attempts on the first of the base's two final databases and the second attempt's script on the last
+     - 74 spares taken, 0 cells added
+     - +0.179
+     - 0
+     - +0.240 / +0.059
+     - \-
+     - 0 router violations
+     - \-
+     - 27_metal_eco1.rst

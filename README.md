@@ -282,14 +282,17 @@ folder.
 Main after release 1.0.1 carries the work for release 1.1: spare cells in the base
 (`flow/spares.tcl`), region reserves on Metal2 and Metal3 and antenna diodes in free sites in the
 router stage, ECO 1's proved gate-level patch (`eco/eco1_patch.py`), and a sign-off thread count
-in `make signoff`. It is not signed off. Base 1.1 has been built to GDS once (run 26), and none of
-its sign-off, record or release runs, views, own checks or ECO revisions has been made. The
+in `make signoff`. It is not signed off. Base 1.1 has been built to GDS (runs 26 and 27), and
+none of its sign-off, record or release runs, views or own checks has been made, nor any ECO
+revision but the metal-only ECO 1 below. The
 committed views and runs/signoff.csv are still release 1.0.1's, so `make signoff` on main is
 expected to fail `rebuilt` and `record` on the base until base 1.1's views and rows are committed.
 `make eco1-metal` makes ECO 1 in the metal and via layers alone on base 1.1's final database: it
-takes 75 of the spare cells (the 69 cells of the proved patch, 5 buf_4 for the fan-out of
-phase_two_q and one diode), moves 4 loads of the base ahead of their buffers for setup, and
-routes only the changed nets, with no cell added, removed, moved or resized (run 27).
+takes 74 spare cells (the 69 cells of the proved patch and 5 buf_4 for the fan-out of
+phase_two_q) and routes only the changed nets, with no cell added, removed, moved or resized. Its
+sign-off (run 27) passed 30 checks, setup +0.179 ns and hold +0.059 ns, and failed only `record`,
+since that configuration has no `--record` run yet. `make signoff` now has a step for it, which
+has not been run.
 Release 1.0.1 is the release to use.
 
 ## Layout of the repository
