@@ -9,11 +9,13 @@ and what it has to provide around the block. Ports, registers and protocols are 
 Views
 -----
 
-Two revisions ship, the base (whydah_ecc) and the ECO revision (whydah_ecc_eco). Each has its own
-set of views, built from that revision's final routed database by one make target: ``make views``
-for the base and ``make views-eco`` for the ECO revision. Both keep the cell name whydah_ecc and
-the same pins, so the chip chooses a revision by the files it reads. The ECO revision's files are
-named like the base's below, with whydah_ecc_eco in place of whydah_ecc.
+Release 1.1 ships three revisions: the base (whydah_ecc), the ECO revision with both functional
+changes (whydah_ecc_eco), and ECO 1 made in the metal and via layers alone on the base's spare
+cells (whydah_ecc_eco1_metal). Each has its own set of views, built from that revision's final
+routed database by one make target: ``make views`` for the base, ``make views-eco`` for the ECO
+revision and ``make views-eco1-metal`` for the metal-only ECO 1. All keep the cell name whydah_ecc
+and the same pins, so the chip chooses a revision by the files it reads. The other revisions'
+files are named like the base's below, with the revision's name in place of whydah_ecc.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +43,12 @@ named like the base's below, with whydah_ecc_eco in place of whydah_ecc.
      - layout
      - build only
 
-Built views lie in build/views/whydah_ecc/ (and build/views/whydah_ecc_eco/). ``make
-views-update`` and ``make views-eco-update`` copy the LEF and both Liberty files into views/, and
-sign-off holds each committed copy equal to the rebuilt one. The views in views/ are those of
-run 20's final database, and they must be written again whenever the final database changes.
+Built views lie in build/views/NAME/, one folder a revision. ``make views-update``, ``make
+views-eco-update`` and ``make views-eco1-metal-update`` copy the LEF and both Liberty files into
+views/, and sign-off holds each committed copy equal to the rebuilt one. They must be written again
+whenever the final database changes. Figures below that name run 20 come from release 1.0's
+views. Base 1.1 has the same outline and pins, and its port timing is checked again by ``make
+views-check`` (run 27).
 
 The parasitics are extracted as sign-off extracts them: OpenRCX with the kit's nominal rules and
 the via resistances of the technology LEF, with capacitance scaled by 1.12 at the slow corner and
@@ -67,16 +71,109 @@ stands for the block's early and late spread. The fast model rests on SRAM views
 Choosing a revision
 -------------------
 
-The ECO revision holds both functional changes: the erasure rule of ECO 1 and the row-pattern
-counter of ECO 2, which is built on ECO 1's database. ECO 1 waits for the format qualification
-team's approval, so the chip should integrate the base until that approval is given. In the base,
-register 0x0B is reserved and reads 0, and a column erases flagged rows only.
+ECO 1 (the erasure rule) waits for the format qualification team's approval, and ECO 2 (the
+row-pattern counter ROWS_PATTERN at 0x0B) is built on it. The chip integrates the base of release
+1.1 now. In the base, register 0x0B is reserved and reads 0, and a column erases flagged rows
+only.
 
-The two revisions have the same outline, pins, pin order and clock tree, so a change of revision
-at the chip is a change of the files read and needs no new floorplan. We recommend closing the
-chip's timing against the views of both revisions from the start, because the ECO revision's
-models differ from the base's by the few cells that the ECOs added or resized. The margins of
-each revision are in *Whydah-ECC closure summary*.
+The three revisions have the same outline, pins, pin order and clock tree, so a change of revision
+at the chip is a change of the files read and needs no new floorplan. If the approval comes after
+the base masks are made, the chip takes whydah_ecc_eco1_metal, which changes only the metal and
+via masks. If it comes before, either ECO revision serves, and whydah_ecc_eco also carries ECO 2.
+We recommend closing the chip's timing against the views of every revision from the start,
+because their models differ from the base's only by the few cells that the ECOs added, resized or
+took from the spares. The margins of each revision are in *Whydah-ECC closure summary*.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the base carries 818 spare cells in 16 clusters, so that a later change can be
+made in the metal and via layers alone. They are placed in free sites after detailed placement,
+fixed, with their inputs tied through tie cells, their outputs open and the flops' clocks tied low.
+Their names begin with ``spare_`` and then the cluster's name. The map below shows them over the
+final placement (``make spare-map``, from run 27's database), with the macros in grey.
+
+.. image:: spare_map.png
+
+Each cluster holds a standard mix of 26 cells and 7 tie cells. The two clusters beside
+col_decoder's erasure choice (erasure and erasure2) carry in addition the cell types of ECO 1's
+gate-level patch, twice over, so that ECO 1 and one more change of like size can be made there.
+
+.. list-table:: Spare cells in the whole block
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 64 each
+     - small logic
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 32 each
+     - small logic
+   * - sg13g2_inv_1
+     - 36
+     - small logic
+   * - sg13g2_mux2_1
+     - 96
+     - small logic, ECO 1's masks
+   * - sg13g2_nor4_1
+     - 64
+     - ECO 1's masks
+   * - sg13g2_or4_1, sg13g2_a22oi_1
+     - 30 each
+     - ECO 1's masks
+   * - sg13g2_nor2b_1, sg13g2_nand2b_1
+     - 4 and 2
+     - ECO 1's masks
+   * - sg13g2_xor2_1
+     - 16
+     - parity and compare
+   * - sg13g2_buf_4
+     - 36
+     - long connections and fan-out
+   * - sg13g2_dlygate4sd3_1
+     - 32
+     - hold
+   * - sg13g2_sdfrbpq_1
+     - 16
+     - a new register
+   * - sg13g2_antennanp
+     - 64
+     - antenna diodes beside the spare inputs
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 200 in all
+     - the spares' tied inputs
+
+The metal-only ECO 1 (whydah_ecc_eco1_metal, run 28) takes 74 of them: the 69 cells of the proved
+patch (32 mux2_1, 17 nor4_1, 15 or4_1, 2 nor2b_1, 1 nand2b_1, 1 inv_1 and a tie-low) and 5 buf_4
+for the fan-out of phase_two_q. That uses up the four buf_4 of the erasure cluster and the two
+mux2_1 of grid12, and leaves 38 mux2_1, 47 nor4_1, 15 or4_1, 30 a22oi_1 and 2 nor2b_1 in the two
+erasure clusters for a second change there, with every other cluster's standard mix untouched.
+
+A spare flop that an ECO uses must join a clock leaf and a scan chain. Its clock pin moves from its
+tie to the nearest leaf net of its domain, which then carries at most seven registers (the leaves
+of col_decoder and csr_bridge carry at most six), and its SCD pin and Q are spliced into the chain
+between two flops that stand next to it, with SE on the chain's scan enable. The revision's
+sign-off configuration then lists the flop under the [frozen] table's clock-tree exceptions, as
+whydah_ecc_eco does for ECO 2's 16 flops. ``scripts/scan_chains.tcl`` accepts a flop off the
+chains only while its name begins with ``spare_`` and its clock pin is tied, so a spare flop that
+was clocked and left off the chain fails it, and ``scripts/clock_leaves.tcl`` holds every leaf
+that carries a spare flop to the same allowance as col_decoder's.
+
+A metal-only change is made with the project's scripts as follows. The new RTL goes in as a patch
+in eco/, and ``make eco1-src eco1-synth`` (or the same for a new patch) gives its synthesized
+netlist. The gate-level patch is derived from the two netlists (``eco/eco1_patch.py``, which also
+proves it), mapped onto the spare types, and written in the database's names by
+``eco/eco1_metal.py`` (``make eco1-metal-patch``). ``make eco1-metal`` then runs
+``eco/eco1_metal.tcl`` on the base's final database: each patch cell takes the nearest free spare
+of its type, heavily loaded nets are split over spare buffers, a spare diode goes on any patch
+net over the antenna ratio, and only the nets whose pins changed are routed again. The script
+adds, removes, moves and resizes nothing, removes no fill and legalizes nothing, and it stops
+before writing if any cell changed. ``signoff/whydah_ecc_eco1_metal.toml`` proves the result
+against the new RTL and holds placement, base layers, clock tree, outline and pins to the base's
+database with goals of 0 cells added, removed, resized and moved.
 
 Pins and layers
 ---------------

@@ -904,7 +904,7 @@ A metal-only ECO takes a spare by moving its inputs from the tie nets to the pat
 clearing its dont_touch, and routes only the nets whose pins changed. A net that the patch loads
 beyond the fan-out limit of 8 is split over spare buf_4, with its most critical loads kept on the
 driver, and a spare diode goes on a patch net whose gate breaks the antenna ratio. ECO 1 made so
-on base 1.1 takes 74 spares (run 27). That uses up the four buf_4 of the cluster beside the
+on base 1.1 takes 74 spares (run 28). That uses up the four buf_4 of the cluster beside the
 erasure choice's pointer and the two mux2_1 of grid12, and leaves 38 mux2_1, 47 nor4_1, 15 or4_1,
 30 a22oi_1 and 2 nor2b_1 in the two erasure clusters for a second change.
 

@@ -282,6 +282,16 @@ stage does not give.
      - \-
      - 26_flow_turnaround.rst
    * - 27
+     - base 1.1 from an empty build folder on commit 0ab3f4b (8 threads), then the second post-route pass (commit 18cb108), to GDS; ``--record`` run: SIGNOFF PASS; ECO 1 and ECO 2 placement layouts on it
+     - 50,197 placed
+     - +0.224
+     - 0
+     - +0.240 / +0.062
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 0.806
+     - 27_base_1_1_signoff.rst
+   * - 28
      - base 1.1's final database, ECO 1 in the metal and via layers on its spare cells (``make eco1-metal``, 4 threads), two attempts on the first of the base's two final databases and the second attempt's script on the last
      - 74 spares taken, 0 cells added
      - +0.179
@@ -290,4 +300,4 @@ stage does not give.
      - \-
      - 0 router violations
      - \-
-     - 27_metal_eco1.rst
+     - 28_metal_eco1.rst

@@ -1,7 +1,7 @@
-Run 27: ECO 1 in the metal and via layers on base 1.1
+Run 28: ECO 1 in the metal and via layers on base 1.1
 =====================================================
 
-Run 27 made ECO 1 on base 1.1's final database with the spare cells alone: ``make eco1-metal``
+Run 28 made ECO 1 on base 1.1's final database with the spare cells alone: ``make eco1-metal``
 (``eco/eco1_metal.tcl``) at 4 threads, then ``make eco1-metal-timing``, ``make
 eco1-metal-checks`` and ``signoff run signoff/whydah_ecc_eco1_metal.toml`` at 3 cores. The
 script maps the proved patch (``eco/eco1_patch.v``, 69 cells) onto free spares, reconnects them,

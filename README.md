@@ -8,8 +8,8 @@ flat block on IHP SG13G2 at 115.2 MHz with 15 SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run 24, drawn from its GDS by `scripts/layout_picture.py` (`make picture`); run
-20's GDS gave the same picture, byte for byte.
+The routed layout of base 1.1 (run 27), drawn from its GDS by `scripts/layout_picture.py` (`make
+picture`). Release 1.0's layout (run 24) has the same floorplan without the spare cells.
 The data macros stand in two rows in the upper half, with band N above them and band M below, the
 row buffers and reliability and syndrome banks in the two rows below band M, and band S at the
 bottom. The channels beside the data macros carry wires only.
@@ -31,7 +31,7 @@ inputs' content had changed; the last ran the ECO revision's step alone, after i
 run was killed for want of memory. Its databases give the same figures as runs 20 and
 22, and the views it rebuilt equal the committed ones byte for byte. Both revisions pass `signoff
 run --release` on run 24's databases (release 1.0, below). This is one level, so the flat timing
-that signoff reports is the block's own.
+that signoff reports is the block's own. Release 1.1, which adds spare cells and a metal-only ECO 1, is in progress and not signed off (below).
 
 ## Targets and results
 
@@ -161,15 +161,16 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | clock tree, global and detailed route, fill, GDS |
 | `make scan-shift`, `make clock-report-cts`, `make clock-report`, `make own-checks` | own checks on a database |
 | `make picture` | a picture of the routed layout from the GDS |
-| `make views`, `make views-eco` | hand-off views of the base and the ECO revision in build/views, read back by the view check |
-| `make views-update`, `make views-eco-update` | the same, then the LEF and both Liberty files copied into views/ for commit |
+| `make spare-map` | doc/spare_map.png, the spare clusters over the final placement, for the integration notes |
+| `make views`, `make views-eco`, `make views-eco1-metal` | hand-off views of the base, the ECO revision and the metal-only ECO 1 in build/views, read back by the view check |
+| `make views-update`, `make views-eco-update`, `make views-eco1-metal-update` | the same, then the LEF and both Liberty files copied into views/ for commit |
 | `make cell-sources` | placed cells of a database by the step that added them |
 | `make ir-sources` | sign-off's IR feed points at the chip's TopMetal2 straps, from the power grid |
 | `make mutant-proofs`, `make mutant-proofs-test` | proofs of three surviving mutants, and their broken variants |
 | `make eco1`, `make eco2`, `make eco-checks` | the ECO layouts on the routed base, and the scan shift, clock leaves and clock report on both |
 | `make eco1-metal`, `make eco1-metal-timing`, `make eco1-metal-checks` | ECO 1 on the base's spare cells in the metal and via layers alone (build/flow/eco1_metal), its extracted timing, and the same three own checks on it |
 | `make eco1-metal-patch` | eco/eco1_metal_patch.tcl, the proved patch in the database's names, from eco/eco1_patch.v |
-| `make signoff` | every stage to GDS, both ECO stages, the views of both revisions, our own checks, and sign-off on the base, ECO 1 and the ECO revision, each revision's as soon as its database is built (`SIGNOFF_JOBS` steps at once, 2, with `SIGNOFF_THREADS` cores each, 6) |
+| `make signoff` | every stage to GDS, both placement ECO stages and the metal-only ECO 1, the views of the three hand-off revisions, our own checks, and sign-off on the base, ECO 1, the metal-only ECO 1 and the ECO revision, each revision's as soon as its database is built (`SIGNOFF_JOBS` steps at once, 2, with `SIGNOFF_THREADS` cores each, 6) |
 | `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make eco1-src`, `make eco2-src` | the patched copies of ECO 1 alone and of the ECO revision, with their cases, in build/eco1 and build/eco2 |
@@ -313,21 +314,62 @@ folder.
 
 ## Release 1.1, in progress
 
-Main after release 1.0.1 carries the work for release 1.1: spare cells in the base
-(`flow/spares.tcl`), region reserves on Metal2 and Metal3 and antenna diodes in free sites in the
-router stage, ECO 1's proved gate-level patch (`eco/eco1_patch.py`), and a sign-off thread count
-in `make signoff`. It is not signed off. Base 1.1 has been built to GDS (runs 26 and 27), and
-none of its sign-off, record or release runs, views or own checks has been made, nor any ECO
-revision but the metal-only ECO 1 below. The
-committed views and runs/signoff.csv are still release 1.0.1's, so `make signoff` on main is
-expected to fail `rebuilt` and `record` on the base until base 1.1's views and rows are committed.
-`make eco1-metal` makes ECO 1 in the metal and via layers alone on base 1.1's final database: it
-takes 74 spare cells (the 69 cells of the proved patch and 5 buf_4 for the fan-out of
-phase_two_q) and routes only the changed nets, with no cell added, removed, moved or resized. Its
-sign-off (run 27) passed 30 checks, setup +0.179 ns and hold +0.059 ns, and failed only `record`,
-since that configuration has no `--record` run yet. `make signoff` now has a step for it, which
-has not been run.
-Release 1.0.1 is the release to use.
+Release 1.1 gives the base spare cells, so that a later functional change can be made in the
+metal and via layers alone, and shows on them that ECO 1 can be made that way. The function, every
+target of the specification and the locked limits are those of release 1.0. Main carries it:
+
+- spare cells in 16 clusters (`flow/spares.tcl`, 818 cells, 9,054 um2), sized from ECO 1's proved
+  gate-level patch (`eco/eco1_patch.py`, 69 cells), and placed in free sites with no cell moved;
+- region reserves on Metal2 and Metal3 and antenna diodes in free sites in the router stage, and a
+  second post-route pass that repairs on the first pass's extracted wires and sizes up long clock
+  leaves (`flow/clock_slew.tcl`);
+- ECO 1 in the metal and via layers alone (`make eco1-metal`, `eco/eco1_metal.tcl`) with its own
+  sign-off configuration, signoff/whydah_ecc_eco1_metal.toml, and views;
+- a second repair pass in the placement ECOs, a bench run that takes ROWS_FAILED through its
+  saturation, and a sign-off thread count in `make signoff`.
+
+Release 1.1 is not signed off yet, and release 1.0.1 is the release to use. Base 1.1 was built
+from an empty build folder in run 27 and its `--record` run gives SIGNOFF PASS, and the
+metal-only ECO 1 on that database passed every check but `record` in run 28. The record runs of
+ECO 1, the ECO revision and the metal-only ECO 1 on the final flow, the clean-checkout `make
+signoff` for all four configurations, and the release runs have not been made. Until the ECO
+rows are recorded, `make signoff` on main is expected to fail `record` on whydah_ecc_eco1 and
+whydah_ecc_eco, and the committed views of the ECO revision are still release 1.0.1's.
+
+| target | required | base 1.1 (run 27, `--record`) |
+|---|---|---|
+| core clock setup, slow corner with OCV, routed | no negative slack | +0.224 ns (func), +3.393 ns (shift) |
+| hold, slow / typical / fast, routed | no negative slack | +0.240 / +0.132 / +0.062 ns, both modes |
+| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 |
+| placed standard cells, utilization routed | about 50,000 | 50,197, 49.1% |
+| die outline | 2,790.24 x 1,859.76 um | 5,189,177 um2 (frozen) |
+| core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.796 and 0.498 ns |
+| registers on a clock leaf of csr_bridge and col_decoder | at most 6 | 6 and 6, 16 spare flops on tied clocks |
+| clock-pin slew at the typical corner | at most 150 ps | 148.4 ps |
+| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.102 ns (func), 0.200 ns (shift) |
+| detailed-route violations, antennas, DRC, LVS | none, clean | 0, 0, 0 markers, clean |
+| static IR drop, fed at the chip's TopMetal2 crossings | at most 3% | 0.058% |
+| power, workload run | | 53.5 mW at the typical corner |
+| line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 93.3% and 90% |
+| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 983 bits each, 16 spare flops off the chains |
+| gate-level simulation of the final netlist | every bench run | 24 of 24 |
+
+The record run took 105 minutes at 4 cores beside the ECO layouts, most of it in the gate-level
+saturation run (four copies of 15.7 million cycles, about 40 minutes each) and the mutants.
+
+ECO 1 made both ways on base 1.1:
+
+| figure | placement ECO (whydah_ecc_eco1, `make eco1`) | metal-only (whydah_ecc_eco1_metal, `make eco1-metal`) |
+|---|---|---|
+| cells | 536 added, 134 removed, 10 resized, 1 moved | 74 spares taken (69 patch cells, 5 buf_4), 0 added, removed, resized or moved |
+| nets routed again | 1,017 in the edit session, 198 and 179 in the two repair passes, each with the 169 clock nets that carry a non-default rule | 301 changed nets and the 169 clock nets with a non-default rule |
+| setup, func at slow | +0.027 ns (our extraction, run 27) | +0.179 ns (sign-off, run 28) |
+| hold, func at fast | +0.052 ns (our extraction, run 27) | +0.059 ns (sign-off, run 28) |
+| masks changed | every layer | metal and via layers |
+
+The placement ECO's figures come from `flow/eco_timing.tcl` on its own extraction, since its
+sign-off on base 1.1 has not run. The metal-only ECO's come from its full sign-off run on run 27's
+database.
 
 ## Layout of the repository
 
