@@ -151,12 +151,16 @@ extraction and ``flow/eco_timing.tcl`` showed ECO 1 short by 0.013 ns on a path 
 made, many_q to u_erasure/pointer_q[0], after its repair session had read it above the 0.2 ns
 margin. The ECO revision read +0.157 ns. Each ECO layout now ends with a second repair pass on
 its first pass's extracted wires, like the base. On ECO 1 it swapped pins on 5 cells and resized
-none, routed 179 nets again, and took setup to +0.027 ns (hold +0.052 ns at fast). ECO 2 was being
-built again on that result when this record was written. Neither ECO's sign-off or record run
-on base 1.1 has been made.
+none, routed 179 nets again, and took setup to +0.027 ns (hold +0.052 ns at fast). ECO 2, built
+again on that result (37 minutes for ECO 1's new pass and the whole of ECO 2), reads +0.168 ns setup and
++0.052 ns hold at fast on our extraction. ``make eco-checks`` passes on both: scan shift 983 and
+994 bits, the largest leaf within 8, insertion delay and skew 2.796 and 0.498 ns (ECO 1) and 2.815
+and 0.513 ns (ECO revision). The ECO revision's views were written again from it and its view
+check passes (worst port slack 1.850 ns setup at slow, 0.145 ns hold at fast). Neither ECO's
+sign-off or record run on base 1.1 has been made.
 
 Not run
 -------
 
-The record runs of whydah_ecc_eco1 and whydah_ecc_eco on base 1.1, the views of the ECO revision
-on base 1.1, the clean-checkout ``make signoff`` and the release runs.
+The record runs of whydah_ecc_eco1 and whydah_ecc_eco on base 1.1, the clean-checkout ``make
+signoff`` and the release runs.

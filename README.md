@@ -334,7 +334,8 @@ metal-only ECO 1 on that database passed every check but `record` in run 28. The
 ECO 1, the ECO revision and the metal-only ECO 1 on the final flow, the clean-checkout `make
 signoff` for all four configurations, and the release runs have not been made. Until the ECO
 rows are recorded, `make signoff` on main is expected to fail `record` on whydah_ecc_eco1 and
-whydah_ecc_eco, and the committed views of the ECO revision are still release 1.0.1's.
+whydah_ecc_eco, whose rows are still release 1.0's. The views of all three revisions are base
+1.1's (run 27).
 
 | target | required | base 1.1 (run 27, `--record`) |
 |---|---|---|
