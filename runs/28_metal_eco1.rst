@@ -144,8 +144,18 @@ configuration yet:
 Sign-off's hold is +0.0594 ns at the fast corner in both modes and +0.240 ns at the slow one.
 Electrical, antenna, routing, LVS, bench, coverage, mutants and gate-level simulation passed too.
 
-Not run: the ``--record`` run of this configuration (design review MO-3), so ``record`` stays in
-signoff/pending, and ``make signoff`` with the new step. The spare-diode step and the buffer
+The ``--record`` run followed on the ECO rebuilt by ``make eco1-metal`` at 8 threads in the
+base's own build folder (5.8 minutes, the same 74 spares and 301 changed nets), alone among the
+sign-off runs, with 10 cores. It took 57 minutes, 49 of them in the four gate-level copies of the
+bench's saturation run, and wrote this configuration's rows in runs/signoff.csv::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed, 3347 s
+    PASS  goals        7 of 7 items passed
+    figures: ... setup_slack_ns=0.1794 hold_slack_ns=0.059449 ...
+    SIGNOFF PASS whydah_ecc_eco1_metal: 31 passed; not applicable: levels, faults, record
+
+Not run: ``make signoff`` with the new step, and the release run. The spare-diode step and the buffer
 bypass acted only on the first of the base's two final databases; on the last one they found
 nothing to do. A later base needs this run again, since the script reads the base's names and
 places.

@@ -292,7 +292,7 @@ stage does not give.
      - 0.806
      - 27_base_1_1_signoff.rst
    * - 28
-     - base 1.1's final database, ECO 1 in the metal and via layers on its spare cells (``make eco1-metal``, 4 threads), two attempts on the first of the base's two final databases and the second attempt's script on the last
+     - base 1.1's final database, ECO 1 in the metal and via layers on its spare cells (``make eco1-metal``, 4 threads), two attempts on the first of the base's two final databases and the second attempt's script on the last; ``--record`` run: SIGNOFF PASS
      - 74 spares taken, 0 cells added
      - +0.179
      - 0

@@ -329,10 +329,11 @@ target of the specification and the locked limits are those of release 1.0. Main
   saturation, and a sign-off thread count in `make signoff`.
 
 Release 1.1 is not signed off yet, and release 1.0.1 is the release to use. Base 1.1 was built
-from an empty build folder in run 27 and its `--record` run gives SIGNOFF PASS, and the
-metal-only ECO 1 on that database passed every check but `record` in run 28. The record runs of
-ECO 1, the ECO revision and the metal-only ECO 1 on the final flow, the clean-checkout `make
-signoff` for all four configurations, and the release runs have not been made. Until the ECO
+from an empty build folder in run 27 and its `--record` run gives SIGNOFF PASS whydah_ecc (30
+passed). The metal-only ECO 1 on that database gives SIGNOFF PASS whydah_ecc_eco1_metal in its
+`--record` run (31 passed, run 28). The record runs of ECO 1 and the ECO revision on base 1.1, the
+clean-checkout `make signoff` for all four configurations, and the release runs have not been
+made. Until the ECO
 rows are recorded, `make signoff` on main is expected to fail `record` on whydah_ecc_eco1 and
 whydah_ecc_eco, whose rows are still release 1.0's. The views of all three revisions are base
 1.1's (run 27).
@@ -364,13 +365,14 @@ ECO 1 made both ways on base 1.1:
 |---|---|---|
 | cells | 536 added, 134 removed, 10 resized, 1 moved | 74 spares taken (69 patch cells, 5 buf_4), 0 added, removed, resized or moved |
 | nets routed again | 1,017 in the edit session, 198 and 179 in the two repair passes, each with the 169 clock nets that carry a non-default rule | 301 changed nets and the 169 clock nets with a non-default rule |
-| setup, func at slow | +0.027 ns (our extraction, run 27) | +0.179 ns (sign-off, run 28) |
+| setup, func at slow | +0.027 ns (our extraction, run 27) | +0.179 ns (sign-off `--record` run, run 28) |
 | hold, func at fast | +0.052 ns (our extraction, run 27) | +0.059 ns (sign-off, run 28) |
 | masks changed | every layer | metal and via layers |
 
 The placement ECO's figures come from `flow/eco_timing.tcl` on its own extraction, since its
-sign-off on base 1.1 has not run. The metal-only ECO's come from its full sign-off run on run 27's
-database.
+sign-off on base 1.1 has not run. The metal-only ECO's come from its `--record` sign-off run on run 27's
+database, which also held placement, base layers, clock tree, outline and pins to the base and
+met its goals of 0 cells added, removed, resized and moved.
 
 ## Layout of the repository
 
