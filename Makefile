@@ -187,37 +187,46 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	exit $$status
 
 # Full sign-off from a clean checkout: every stage of the base to GDS, both ECO stages on it, the
-# views of the base and the ECO revision, our own checks on each database, then the command on the
-# base, ECO 1 and the ECO revision. It compares the committed views with the built ones. Each
-# revision's steps run as soon as its database is built, beside the layout of the next one, up to
-# SIGNOFF_JOBS at once. Every step runs even when another fails, and the target fails if any did.
+# metal-only ECO 1, the views of each revision, our own checks on each database, then the command
+# on all four configurations. It compares the committed views with the built ones. Each
+# revision's checks and sign-off run as soon as its database is built. At most SIGNOFF_JOBS
+# sign-off runs hold the machine at once (scripts/signoff_slot.sh); a step whose database is
+# ready waits there for a slot, while the layouts of later revisions go on beside the running
+# ones, so make itself runs SIGNOFF_MAKE_JOBS jobs. Every step runs even when another fails, and
+# the target fails if any did.
 SIGNOFF_CONFIGS ?= whydah_ecc whydah_ecc_eco1 whydah_ecc_eco1_metal whydah_ecc_eco
 # A release run of the base at 6 cores peaked at 14.2 GB and the ECO revision's at 15.4 GB (run 25),
-# so two steps and an ECO layout fit in 47 GB, and three sign-off runs beside other work did not.
+# so two sign-off runs and the ECO layouts fit in 47 GB, and three sign-off runs beside other work
+# did not.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_THREADS ?= 6
+# Up to four steps (two running, two waiting for a slot), the chain of ECO layouts and the
+# metal-only ECO
+SIGNOFF_MAKE_JOBS ?= $(shell echo $$(($(SIGNOFF_JOBS) + 4)))
+SIGNOFF_SLOTS ?= build/signoff_slots
+signoff_run = scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_JOBS) signoff run $(1) -j $(SIGNOFF_THREADS)
 
 .PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-steps
+	$(MAKE) -k -j$(SIGNOFF_MAKE_JOBS) signoff-steps
 
 signoff-steps: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 signoff-whydah_ecc: $(FLOW_DIR)/6_final.gds $(whydah_ecc_FILES)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/whydah_ecc.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(call signoff_run,signoff/whydah_ecc.toml) || status=1; \
 	exit $$status
 
 signoff-whydah_ecc_eco1: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco1/1_synth.v
-	signoff run signoff/whydah_ecc_eco1.toml -j $(SIGNOFF_THREADS)
+	$(call signoff_run,signoff/whydah_ecc_eco1.toml)
 
 signoff-whydah_ecc_eco1_metal: $(FLOW_DIR)/eco1_metal/6_final.gds $(FLOW_DIR)/eco1/1_synth.v \
   $(whydah_ecc_eco1_metal_FILES)
 	status=0; \
 	$(MAKE) eco1-metal-checks || status=1; \
 	$(MAKE) views-eco1-metal-check || status=1; \
-	signoff run signoff/whydah_ecc_eco1_metal.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(call signoff_run,signoff/whydah_ecc_eco1_metal.toml) || status=1; \
 	exit $$status
 
 signoff-whydah_ecc_eco: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gds $(FLOW_DIR)/eco2/1_synth.v \
@@ -225,7 +234,7 @@ signoff-whydah_ecc_eco: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gd
 	status=0; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views-eco-check || status=1; \
-	signoff run signoff/whydah_ecc_eco.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(call signoff_run,signoff/whydah_ecc_eco.toml) || status=1; \
 	exit $$status
 
 # ECO revisions
