@@ -1,7 +1,11 @@
 # ECO revision (erasure rule and row-pattern counter), on the copy that make eco2-src builds
 include = ["signoff/whydah_ecc.limits.toml", "signoff/whydah_ecc.sources.toml"]
 design = "build/eco2/design.json"
-patience = 4
+# The gate-level row_pattern run (31.5 million core cycles, ROWS_PATTERN and ROWS_FAILED through
+# saturation) did not end on the final netlist inside 80 minutes (20, patience 4) with four copies
+# at once beside a layout, where the base's saturation run of half its length took 39 minutes
+# (run 29). Patience 8 gives it 160 minutes.
+patience = 8
 
 # Hand-off views of the ECO revision (make views-eco-update), held equal to the rebuilt ones
 [[rebuilt]]
