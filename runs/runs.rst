@@ -301,3 +301,13 @@ stage does not give.
      - 0 router violations
      - \-
      - 28_metal_eco1.rst
+   * - 29
+     - ``--record`` runs of ECO 1 and the ECO revision on run 27's databases (commits 778bad3 and 95f244b): SIGNOFF PASS both, the ECO revision at patience 8 after a gate-level time-out; a clean clone's build from an empty folder gave identical databases
+     - 536 added (ECO 1)
+     - +0.027 (ECO 1), +0.168 (ECO revision)
+     - 0
+     - fast only: +0.052 (ECO 1), +0.052 (ECO revision)
+     - \-
+     - 0 DRC markers
+     - 0.810 (ECO 1), 0.813 (ECO revision)
+     - 29_eco_records.rst

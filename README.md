@@ -127,12 +127,16 @@ COLS_CORRECTED saturates on the way. We measured the run with signoff's own simu
 | saturation, RTL (`signoff run signoff/whydah_ecc.toml --only design,bench`) | 15.74 million | 160 s | 40 min (10 min, patience 4) |
 | saturation, gate level from two random starts, on a netlist synthesized for this measurement | 15.74 million | 363 s and 378 s | 80 min (20 min, patience 4) |
 | row_pattern of the ECO revision, RTL (`signoff run signoff/whydah_ecc_eco.toml --only design,bench`) | 31.5 million | 299 s | 40 min |
+| saturation, gate level, base 1.1's synthesized and final netlists (sign-off run of run 27, four copies each) | 15.74 million | 4.8 to 5.1 min and 38.6 to 38.8 min | 80 min (20 min, patience 4) |
+| row_pattern, gate level, the ECO revision's synthesized and final netlists (first record run of run 29) | 31.5 million | 12 to 13 min, and no verdict within the time-out | 80 min (20 min, patience 4); now 160 min (patience 8) |
 
 The measurement netlist came from a plain Yosys run (read_slang, `synth -flatten -noabc`, ABC on the
 kit's slow Liberty) with 25,193 cells, about two thirds of the flow's synthesized cells, and was
 simulated by `signoff run --only gatesim` on a scratch configuration that names it. The flow's
-netlists were not simulated with this run. The gate-level model folds buffers and inverters, so we
-expect the final netlist to take well under twice these times, far inside the time-out. The run
+netlists were not simulated with this run. We expected the final netlist to take well under twice these times, since the
+gate-level model folds buffers and inverters. The sign-off runs showed 7.5 to 8 times the
+synthesized netlist's time on the final one, so the ECO revision's row_pattern, at twice the
+saturation run's length, needs about 90 to 100 minutes there, and its configuration has patience 8. The run
 does lift the bench's total from 7 s to about 167 s of processor time, over the 40 s that signoff
 advises, and signoff prints a note. Every surviving mutant repeats it, as do gatesim's eight
 simulations of each run and coverage, so those checks take minutes longer. With it, `--only
@@ -326,17 +330,18 @@ target of the specification and the locked limits are those of release 1.0. Main
 - ECO 1 in the metal and via layers alone (`make eco1-metal`, `eco/eco1_metal.tcl`) with its own
   sign-off configuration, signoff/whydah_ecc_eco1_metal.toml, and views;
 - a second repair pass in the placement ECOs, a bench run that takes ROWS_FAILED through its
-  saturation, and a sign-off thread count in `make signoff`.
+  saturation, and a sign-off thread count and sign-off slots in `make signoff`.
 
 Release 1.1 is not signed off yet, and release 1.0.1 is the release to use. Base 1.1 was built
 from an empty build folder in run 27 and its `--record` run gives SIGNOFF PASS whydah_ecc (30
-passed). The metal-only ECO 1 on that database gives SIGNOFF PASS whydah_ecc_eco1_metal in its
-`--record` run (31 passed, run 28). The record runs of ECO 1 and the ECO revision on base 1.1, the
-clean-checkout `make signoff` for all four configurations, and the release runs have not been
-made. Until the ECO
-rows are recorded, `make signoff` on main is expected to fail `record` on whydah_ecc_eco1 and
-whydah_ecc_eco, whose rows are still release 1.0's. The views of all three revisions are base
-1.1's (run 27).
+passed). On that database the metal-only ECO 1 gives SIGNOFF PASS whydah_ecc_eco1_metal in its
+`--record` run (31 passed, run 28), and the placement ECOs give SIGNOFF PASS whydah_ecc_eco1 (30
+passed) and whydah_ecc_eco (31 passed) in theirs (run 29), so runs/signoff.csv holds base 1.1's
+rows for all four configurations. In run 29 a clean clone built all four databases again from an
+empty folder, identical to the recorded ones, and its own checks passed on them. The
+clean-checkout `make signoff` with the real sign-off command, about five to five and a half hours
+by the stage budget in doc/design_review.rst (MO-5), and the release runs have not been made. The
+views of all three revisions are base 1.1's (run 27).
 
 | target | required | base 1.1 (run 27, `--record`) |
 |---|---|---|
@@ -365,14 +370,21 @@ ECO 1 made both ways on base 1.1:
 |---|---|---|
 | cells | 536 added, 134 removed, 10 resized, 1 moved | 74 spares taken (69 patch cells, 5 buf_4), 0 added, removed, resized or moved |
 | nets routed again | 1,017 in the edit session, 198 and 179 in the two repair passes, each with the 169 clock nets that carry a non-default rule | 301 changed nets and the 169 clock nets with a non-default rule |
-| setup, func at slow | +0.027 ns (our extraction, run 27) | +0.179 ns (sign-off `--record` run, run 28) |
-| hold, func at fast | +0.052 ns (our extraction, run 27) | +0.059 ns (sign-off, run 28) |
+| setup, func at slow | +0.027 ns (sign-off `--record` run, run 29) | +0.179 ns (sign-off `--record` run, run 28) |
+| hold at fast, worst of both modes | +0.052 ns (sign-off, run 29) | +0.059 ns (sign-off, run 28) |
 | masks changed | every layer | metal and via layers |
 
-The placement ECO's figures come from `flow/eco_timing.tcl` on its own extraction, since its
-sign-off on base 1.1 has not run. The metal-only ECO's come from its `--record` sign-off run on run 27's
+The placement ECO's figures come from its `--record` sign-off run on base 1.1 (run 29, SIGNOFF
+PASS whydah_ecc_eco1, 30 passed), and equal what `flow/eco_timing.tcl` gave on our own extraction
+in run 27. The metal-only ECO's come from its `--record` sign-off run on run 27's
 database, which also held placement, base layers, clock tree, outline and pins to the base and
 met its goals of 0 cells added, removed, resized and moved.
+
+The ECO revision (ECO 1 and ECO 2 by placement) on base 1.1, from its `--record` run (run 29):
+setup +0.168 ns (func, slow), hold +0.052 ns (fast, both modes), clock-pin slew 143.8 ps at the
+typical corner, IR drop 0.058%, 0 DRC markers, LVS clean, equivalence with its RTL's synthesized
+netlist over 5,181 registers, 8 cells of the base moved, committed views equal to the rebuilt
+ones, and gate-level row_pattern runs of 89 to 91 minutes on the final netlist (patience 8).
 
 ## Layout of the repository
 
