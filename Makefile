@@ -432,13 +432,19 @@ eco1-metal-checks: $(ECO1_METAL_DIR)/6_final.odb
 	exit $$status
 
 # The closure summary, doc/closure.rst, from the sign-off reports and own-check logs of a full
-# sign-off run: make closure-page RUN="run N"
+# sign-off run: make closure-page RUN="run N". The three hand-off revisions' reports are read from
+# CLOSURE_REPORTS, for example the folders of their --release runs (each run's --out), and ECO 1's
+# from make signoff's. CLOSURE_COMMIT is the commit that the run built.
 RUN ?=
+CLOSURE_SIGNOFF ?= build/signoff
+CLOSURE_REPORTS ?= $(CLOSURE_SIGNOFF)
+CLOSURE_COMMIT ?= $(shell git rev-parse --short HEAD)
 .PHONY: closure-page
 closure-page:
 	test -n "$(RUN)"
-	python3 scripts/closure_page.py --run "$(RUN)" --commit $$(git rev-parse --short HEAD) \
-	  --revision whydah_ecc=build/signoff/whydah_ecc/report.json:$(FLOW_DIR)/reports/own \
-	  --revision whydah_ecc_eco1=build/signoff/whydah_ecc_eco1/report.json:$(FLOW_DIR)/eco1/reports/own \
-	  --revision whydah_ecc_eco=build/signoff/whydah_ecc_eco/report.json:$(FLOW_DIR)/eco2/reports/own \
+	python3 scripts/closure_page.py --run "$(RUN)" --commit $(CLOSURE_COMMIT) \
+	  --revision whydah_ecc=$(CLOSURE_REPORTS)/whydah_ecc/report.json:$(FLOW_DIR)/reports/own \
+	  --revision whydah_ecc_eco1=$(CLOSURE_SIGNOFF)/whydah_ecc_eco1/report.json:$(FLOW_DIR)/eco1/reports/own \
+	  --revision whydah_ecc_eco=$(CLOSURE_REPORTS)/whydah_ecc_eco/report.json:$(FLOW_DIR)/eco2/reports/own \
+	  --revision whydah_ecc_eco1_metal=$(CLOSURE_REPORTS)/whydah_ecc_eco1_metal/report.json:$(ECO1_METAL_DIR)/reports/own \
 	  --output doc/closure.rst

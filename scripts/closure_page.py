@@ -28,7 +28,10 @@ REVISIONS = {
     "whydah_ecc": ("Base revision", "make own-checks", tuple(OWN_CHECKS)),
     "whydah_ecc_eco1": ("ECO 1", "make eco-checks", ("scan_shift", "clock_leaves", "clock_report")),
     "whydah_ecc_eco": ("ECO revision", "make eco-checks", ("scan_shift", "clock_leaves", "clock_report")),
+    "whydah_ecc_eco1_metal": ("Metal-only ECO 1", "make eco1-metal-checks", ("scan_shift", "clock_leaves", "clock_report")),
 }
+# Figures of an ECO's change against the database before it, read where the frozen check ran
+CHANGES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 REQUIRED = ("whydah_ecc", "whydah_ecc_eco")
 
 
@@ -257,6 +260,25 @@ def layout_section(report, run):
     return lines + table(f"Layout checks ({run})", ["check", "status", "figures"], rows, [12, 12, 76])
 
 
+def change_section(report, run):
+    lines = ["Change and goals", "~" * 16, ""]
+    if report.absent("frozen"):
+        lines += [f"The frozen check gave no figures in {run} ({report.absent('frozen')}).", ""]
+    else:
+        rows = [[f"frozen {item['name']}", item["status"], item["text"]] for item in report.data["checks"]["frozen"]["items"]]
+        if not rows:
+            fail(f"{report.path}: check 'frozen' has no items")
+        rows += [[name.replace("_", " "), "figure", report.figure(name)] for name in CHANGES]
+        lines += table(f"Frozen layout and cells changed against the database before ({run})",
+                       ["item", "status", "value"], rows, [30, 10, 60])
+    if report.absent("goals"):
+        return lines + [f"The goals check gave no figures in {run} ({report.absent('goals')}).", ""]
+    rows = [[item["name"], item["status"], item["text"]] for item in report.data["checks"]["goals"]["items"]]
+    if not rows:
+        fail(f"{report.path}: check 'goals' has no items")
+    return lines + table(f"Goals of the configuration ({run})", ["goal", "status", "value"], rows, [30, 10, 60])
+
+
 def own_section(revision, own, run):
     lines = ["Own checks", "~" * 10, ""]
     rows = []
@@ -345,7 +367,7 @@ def revision_page(revision, report, own, run):
     lines = [title, "-" * len(title), "",
              f"Sign-off verdict in {run}: {report.data['verdict']} ({summary}).", ""]
     lines += timing_section(report, run) + clock_section(report, own, run) + electrical_section(report, run)
-    lines += layout_section(report, run)
+    lines += layout_section(report, run) + change_section(report, run)
     own_lines, not_run = own_section(revision, own, run)
     return lines + own_lines + unchecked_section(report, revision, not_run, run)
 

@@ -175,7 +175,7 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make eco1-metal`, `make eco1-metal-timing`, `make eco1-metal-checks` | ECO 1 on the base's spare cells in the metal and via layers alone (build/flow/eco1_metal), its extracted timing, and the same three own checks on it |
 | `make eco1-metal-patch` | eco/eco1_metal_patch.tcl, the proved patch in the database's names, from eco/eco1_patch.v |
 | `make signoff` | every stage to GDS, both placement ECO stages and the metal-only ECO 1, the views of the three hand-off revisions, our own checks, and sign-off on the base, ECO 1, the metal-only ECO 1 and the ECO revision, each revision's as soon as its database is built: at most `SIGNOFF_JOBS` sign-off runs at once (2), with `SIGNOFF_THREADS` cores each (6), while the next revisions' layouts go on beside them (`scripts/signoff_slot.sh`) |
-| `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run |
+| `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run: a page each for the base, ECO 1, the ECO revision and the metal-only ECO 1, the three hand-off revisions' from `CLOSURE_REPORTS` (for example their release runs' folders), with their frozen-layout items, changed cells and goals |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make eco1-src`, `make eco2-src` | the patched copies of ECO 1 alone and of the ECO revision, with their cases, in build/eco1 and build/eco2 |
 
@@ -201,7 +201,7 @@ once on a deliberately broken input and failed there.
 | hand-off views: LEF layers, arcs of every port, clock-to-output within the insertion delay and slower at slow, port budgets through the views in a chip-style wrapper in both modes | `make views-check` | pass on run 24 (as on run 20), worst port slack 1.799 ns setup (slow) and 0.144 ns hold (fast); ECO revision 1.797 ns and 0.144 ns | `make views-check-test`: the slow and fast Liberty swapped |
 | row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | holds in every run | a tightened limit on the unit bench |
 | three surviving mutants change no output | `make mutant-proofs` | 3 of 3 pass | `make mutant-proofs-test`: three broken variants, each a counterexample |
-| closure page from sign-off reports | `make closure-page` | written from run 24 (the script called directly, with the release runs' reports) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check |
+| closure page from sign-off reports | `make closure-page` | written from run 24 (the script called directly, with the release runs' reports) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check, a metal-only ECO's report without its count of resized cells |
 
 `make own-checks` runs the four-state run, the scan shift, the clock report, the leaf count and
 the view check on the final database, and keeps their logs in build/flow/reports/own. The utilization of any database is reported by `make utilization UTIL_DB=...`.
