@@ -237,6 +237,24 @@ signoff-whydah_ecc_eco: $(FLOW_DIR)/eco1/6_final.gds $(FLOW_DIR)/eco2/6_final.gd
 	$(call signoff_run,signoff/whydah_ecc_eco.toml) || status=1; \
 	exit $$status
 
+# Release runs of the hand-off revisions on the databases that make signoff built, started after it
+# has ended: signoff run --release on each, with a folder of its own under RELEASE_OUT, in the same
+# sign-off slots, so at most SIGNOFF_JOBS at once. Nothing is rebuilt first: a missing database
+# fails the run. The ECO revision, the longest, starts first. The closure pages then come from
+# make closure-page CLOSURE_REPORTS=$(RELEASE_OUT).
+RELEASE_CONFIGS ?= whydah_ecc_eco whydah_ecc whydah_ecc_eco1_metal
+RELEASE_OUT ?= build/release
+
+.PHONY: release-runs $(addprefix release-,$(RELEASE_CONFIGS))
+release-runs:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix release-,$(RELEASE_CONFIGS))
+
+$(addprefix release-,$(RELEASE_CONFIGS)):
+	mkdir -p $(RELEASE_OUT)
+	$(call signoff_run,signoff/$(patsubst release-%,%,$@).toml --release --out $(RELEASE_OUT)/$(patsubst release-%,%,$@)) \
+	  > $(RELEASE_OUT)/$(patsubst release-%,%,$@).log 2>&1; \
+	status=$$?; tail -n 3 $(RELEASE_OUT)/$(patsubst release-%,%,$@).log; exit $$status
+
 # ECO revisions
 # Each revision is a copy of the frozen sources as committed, with the patches in eco/ applied in
 # order. A patch that needs fuzz or an offset stops the build. The copy's cases are written by its

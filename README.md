@@ -175,6 +175,7 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make eco1-metal`, `make eco1-metal-timing`, `make eco1-metal-checks` | ECO 1 on the base's spare cells in the metal and via layers alone (build/flow/eco1_metal), its extracted timing, and the same three own checks on it |
 | `make eco1-metal-patch` | eco/eco1_metal_patch.tcl, the proved patch in the database's names, from eco/eco1_patch.v |
 | `make signoff` | every stage to GDS, both placement ECO stages and the metal-only ECO 1, the views of the three hand-off revisions, our own checks, and sign-off on the base, ECO 1, the metal-only ECO 1 and the ECO revision, each revision's as soon as its database is built: at most `SIGNOFF_JOBS` sign-off runs at once (2), with `SIGNOFF_THREADS` cores each (6), while the next revisions' layouts go on beside them (`scripts/signoff_slot.sh`) |
+| `make release-runs` | after `make signoff` has ended, `signoff run --release` on the ECO revision, the base and the metal-only ECO 1 as they lie in build/, each into a folder of its own under build/release, in the same sign-off slots (two at once) |
 | `make closure-page RUN="run N"` | doc/closure.rst from the sign-off reports and own-check logs of a full run: a page each for the base, ECO 1, the ECO revision and the metal-only ECO 1, the three hand-off revisions' from `CLOSURE_REPORTS` (for example their release runs' folders), with their frozen-layout items, changed cells and goals |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 | `make eco1-src`, `make eco2-src` | the patched copies of ECO 1 alone and of the ECO revision, with their cases, in build/eco1 and build/eco2 |
