@@ -251,9 +251,10 @@ release-runs:
 
 $(addprefix release-,$(RELEASE_CONFIGS)):
 	mkdir -p $(RELEASE_OUT)
+	status=0; \
 	$(call signoff_run,signoff/$(patsubst release-%,%,$@).toml --release --out $(RELEASE_OUT)/$(patsubst release-%,%,$@)) \
-	  > $(RELEASE_OUT)/$(patsubst release-%,%,$@).log 2>&1; \
-	status=$$?; tail -n 3 $(RELEASE_OUT)/$(patsubst release-%,%,$@).log; exit $$status
+	  > $(RELEASE_OUT)/$(patsubst release-%,%,$@).log 2>&1 || status=$$?; \
+	tail -n 3 $(RELEASE_OUT)/$(patsubst release-%,%,$@).log; exit $$status
 
 # ECO revisions
 # Each revision is a copy of the frozen sources as committed, with the patches in eco/ applied in
