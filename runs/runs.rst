@@ -311,3 +311,13 @@ stage does not give.
      - 0 DRC markers
      - 0.810 (ECO 1), 0.813 (ECO revision)
      - 29_eco_records.rst
+   * - 30
+     - ``make signoff`` from a clean checkout of 413436f with an empty build folder (8 threads, two sign-off slots of 6 cores): 4 h 56 min, SIGNOFF PASS on whydah_ecc, whydah_ecc_eco1, whydah_ecc_eco1_metal and whydah_ecc_eco, own checks pass, DEFs identical to the recorded databases
+     - 50,197 placed (base)
+     - +0.224 (base), +0.027 (ECO 1), +0.179 (metal-only ECO 1), +0.168 (ECO revision)
+     - 0
+     - +0.240 / +0.062 (base)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 0.806 (base)
+     - 30_clean_signoff.rst

@@ -31,7 +31,7 @@ inputs' content had changed; the last ran the ECO revision's step alone, after i
 run was killed for want of memory. Its databases give the same figures as runs 20 and
 22, and the views it rebuilt equal the committed ones byte for byte. Both revisions pass `signoff
 run --release` on run 24's databases (release 1.0, below). This is one level, so the flat timing
-that signoff reports is the block's own. Release 1.1, which adds spare cells and a metal-only ECO 1, is in progress and not signed off (below).
+that signoff reports is the block's own. Release 1.1, which adds spare cells and a metal-only ECO 1, gives SIGNOFF PASS on all four configurations in one `make signoff` from a clean checkout (run 30); its release runs have not been made, so it is not released yet (below).
 
 ## Targets and results
 
@@ -333,16 +333,22 @@ target of the specification and the locked limits are those of release 1.0. Main
 - a second repair pass in the placement ECOs, a bench run that takes ROWS_FAILED through its
   saturation, and a sign-off thread count and sign-off slots in `make signoff`.
 
-Release 1.1 is not signed off yet, and release 1.0.1 is the release to use. Base 1.1 was built
-from an empty build folder in run 27 and its `--record` run gives SIGNOFF PASS whydah_ecc (30
-passed). On that database the metal-only ECO 1 gives SIGNOFF PASS whydah_ecc_eco1_metal in its
-`--record` run (31 passed, run 28), and the placement ECOs give SIGNOFF PASS whydah_ecc_eco1 (30
-passed) and whydah_ecc_eco (31 passed) in theirs (run 29), so runs/signoff.csv holds base 1.1's
-rows for all four configurations. In run 29 a clean clone built all four databases again from an
-empty folder, identical to the recorded ones, and its own checks passed on them. The
-clean-checkout `make signoff` with the real sign-off command, about five to five and a half hours
-by the stage budget in doc/design_review.rst (MO-5), and the release runs have not been made. The
-views of all three revisions are base 1.1's (run 27).
+Release 1.1 is signed off and not yet released: release 1.0.1 stays the release to use until the
+release runs pass. Base 1.1 was built from an empty build folder in run 27 and its `--record` run
+gives SIGNOFF PASS whydah_ecc (30 passed). On that database the metal-only ECO 1 gives SIGNOFF
+PASS whydah_ecc_eco1_metal in its `--record` run (31 passed, run 28), and the placement ECOs give
+SIGNOFF PASS whydah_ecc_eco1 (30 passed) and whydah_ecc_eco (31 passed) in theirs (run 29), so
+runs/signoff.csv holds base 1.1's rows for all four configurations.
+
+Run 30 is the sign-off that the requirements define: `make signoff` from a clean checkout of
+commit 413436f with an empty build folder, in 4 h 56 min (runs/30_clean_signoff.rst). It gives
+SIGNOFF PASS whydah_ecc (31 passed), whydah_ecc_eco1 (31), whydah_ecc_eco1_metal (32) and
+whydah_ecc_eco (32), each with its `record` check passing against those rows, and our own checks
+passed on the same databases. Every final DEF it built is identical to the recorded database's,
+and the views it rebuilt equal the committed ones (base 1.1's, run 27). Its memory peak was 32.3
+GB. The release runs, `make release-runs` on run 30's build folder, have not been made; after them
+the closure pages come from `make closure-page RUN="run N" CLOSURE_REPORTS=build/release
+CLOSURE_COMMIT=413436f`.
 
 | target | required | base 1.1 (run 27, `--record`) |
 |---|---|---|
