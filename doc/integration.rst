@@ -282,8 +282,8 @@ Resets
 
 Both resets are active low and may be asserted at any time without the other clock running. Each
 is released inside the block through a two-flop synchronizer on its own clock, so a reset ends at
-the second rising edge of its clock after the pin rises, and the first symbol or request is taken
-at the third. A reset of one domain leaves the other domain's registers alone. A core reset drops
+the second rising edge of its clock after the pin rises. The first symbol is taken at the third
+rising edge of core_clk and the first register request at the seventh of reg_clk. A reset of one domain leaves the other domain's registers alone. A core reset drops
 every row and set in flight and holds m_axis_tvalid low, and a register-port reset returns the reg
 side to idle and drops csr_ack. *Whydah-ECC interface* gives the full behaviour, including accesses
 that meet a reset.

@@ -409,21 +409,27 @@ Resets
 
 Each clock domain has its own reset, and neither changes the other domain's registers. A
 reset pin is released through a two-flop synchronizer, so the reset ends at the second rising
-edge of its clock after the pin rises. The first symbol or request the block takes is the one
-sampled at the third rising edge.
+edge of its clock after the pin rises. The first symbol the block takes is the one sampled at
+the third rising edge of core_clk. The reg side's handshake sees its reset through a second
+two-flop sample, so the first request it takes is the one sampled at the seventh rising edge of
+reg_clk.
 
 A core reset alone discards every row and set in flight, holds m_axis_tvalid low and
 ignores the rc inputs. The registers return to their reset values. The core serves no
-register access while it is in reset. An access that the core acknowledged before its reset
-took effect then and is never repeated, and its csr_ack arrives as usual, during the reset or
-after it. A request that the core had not yet acknowledged when its reset came is carried out
-after the reset ends, on the reset state, and acknowledged once. A symbol with rc_set_start in
-the first cycle after the reset ends starts a set.
+register access while it is in reset. The core carries out an access on one core_clk edge and
+acknowledges it three cycles later. If the core reset asserts before the next core_clk edge, the
+acknowledge is withheld and the access is carried out again after the reset ends, on the reset
+state, and acknowledged once. If the reset asserts later, the access took effect before it and
+is never repeated, a read returns the value from before the reset, and csr_ack arrives as usual,
+during the reset or after it. A request that the core had not yet carried out when its reset
+came is carried out after the reset ends, on the reset state, and acknowledged once. A symbol with
+rc_set_start in the first cycle after the reset ends starts a set.
 
-A register-port reset alone returns the reg side to idle and drops csr_ack. The core
-completes any access in flight, and its effect stands. The first request after the reset is
-acknowledged once the core's side of the earlier access has finished. Data flow on the rc and
-m_axis ports goes on unchanged.
+A register-port reset alone returns the reg side to idle and drops csr_ack at once. A request
+that the reg side took before the reset asserted is carried out by the core as requested, and
+its effect stands. A request raised together with the reset is never taken. The first request
+after the reset is acknowledged once the core's side of the earlier access has finished. Data
+flow on the rc and m_axis ports goes on unchanged.
 
 Modes
 -----

@@ -491,25 +491,42 @@ registers. All control and status registers live in the core domain.
 A core reset alone returns the core to its reset state. Every row and set in flight is discarded,
 every pair becomes free, m_axis_tvalid is held low and the rc inputs are ignored until the reset
 ends. The register port serves no request while the core is in reset. The reg side owns the
-request to the core, so a request that the core has not served stays raised, is carried out once
-after the reset on the reset state, and is acknowledged once. The core's request synchronizer and
-its acknowledge flop have no reset, so an access that the core served before the reset is never
-repeated. It took effect before the reset, and its csr_ack can still arrive during or after it.
-An access that the core serves in the very cycle in which the reset asserts can go either way, and
-a read served then can return a mix of old and reset values, so the host should not overlap a
-register access with the assertion of a core reset. The core's read-data register has no reset, so a core reset cannot clear data on its way to
-the reg side.
+request to the core, so a request that the core has not acknowledged stays raised, is carried out
+after the reset on the reset state, and is acknowledged once.
 
-The reg side's held request (write, address and write data) has no reset either. A reg reset that
-cleared it while the core was picking up the request would make the core carry out another access
-than the host asked for, so without a reset the access in flight is carried out as requested or
-not at all. These registers are read only while the synchronized request is high. The reset
-behaviour holds for reg_clk periods of at least about twice core_clk's (the unit bench of the
-register port passes down to 17.5 ns against 8.68 ns); the specified ratio is 4.6.
+The flops that carry an access across a reset have no reset: the request synchronizer, the held
+request, the read-data register, the pending stages and the acknowledge flop. Nothing that a reset
+clears asynchronously reaches their enables, so each side sees its own reset only through a
+two-flop sample of it (u_core_reset_sample, u_reg_reset_sample). The core carries out an access on
+one core_clk edge and decides its acknowledge three cycles later, from the samples of the reset
+taken at that edge and at the next one. A reset that asserts close enough to the access to touch
+its read data or its write is always low at the next edge, so the acknowledge is withheld and the
+access is carried out again once the reset has ended, on the reset state. A reset that asserts
+after the next edge leaves the access acknowledged and never repeated. It took effect before the
+reset, a read returns the value from before the reset, and csr_ack can arrive during the reset or
+after it. A reset that asserts within a flop's setup and hold window of the next edge gives one
+outcome or the other, decided by one synchronized sample. For example, a read of ROWS_FAILED
+carried out 0.5 core cycles before a core reset is carried out again after it and returns 0, and
+one carried out 1.5 cycles before it returns the count from before the reset.
 
-A register-port reset alone returns the reg side to idle and drops csr_ack. The core completes
-the access in flight, and the first request after the reset is passed to the core only after the
-core's acknowledge has been seen low. Data flow through the core continues unchanged.
+The reg side's held request (write, address and write data) has no reset either, so that the
+access in flight is carried out as requested or not at all. It loads only on a decision of the reg
+side's handshake flops, which also see reg_rst_n only through their sample. The reg side takes a
+request at the first rising edge of reg_clk that samples csr_req high while it is idle, and raises
+its request level to the core two reg_clk edges later, only if its reset had not asserted by the
+edge that took the request. A request raised together with a reg reset is therefore never passed
+to the core. The core's synchronizer passes the level in two core_clk edges, and the core carries
+out the access on the third core_clk edge after the level rises. These registers are read only while the synchronized request is high.
+
+A register-port reset alone returns the reg side to idle and drops csr_ack at once. The handshake
+flops return to idle within three reg_clk edges. The core completes the access in flight, and the
+first request after the reset is passed to the core only after the core's acknowledge has been seen
+low. Data flow through the core continues unchanged.
+
+``scripts/reset_enables.py`` holds the RTL to this rule. It walks the enable, synchronous reset,
+clock-gate enable and data cones of every flop without reset back to flops and ports, and fails on
+one that reaches a flop with an asynchronous reset or a reset port. The read-data register's data
+and the first stage of each reset sample are walked for their enables alone.
 
 Clocks and modes
 ----------------

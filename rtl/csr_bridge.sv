@@ -6,6 +6,12 @@
 // through u_ack_sync, takes the read data one reg_clk cycle later, and raises no new request until
 // the acknowledge has been seen low. The held registers on either side change only while the
 // level that guards them is low, so they cross without synchronizers.
+//
+// The flops without reset carry an access across a reset of either side, so nothing that a reset
+// clears asynchronously may reach their enables. Each side sees its own reset only through a
+// two-flop sample of it. The core acknowledges an access three cycles after carrying it out, and
+// only if both samples taken at and after that edge show no reset; otherwise it carries the access
+// out again once the reset has ended.
 module csr_bridge (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -58,6 +64,9 @@ module csr_bridge (
   logic [31:0] req_wdata_q;
   logic [1:0]  ack_fill_q;
   logic        ack_sync;
+  logic        ack_phase_q;
+  logic [1:0]  taken_q;
+  logic        reg_run;
   logic        reg_idle;
   logic        accept;
   logic        ack_seen;
@@ -66,6 +75,9 @@ module csr_bridge (
   logic        req_sync;
   logic        ack_q;
   logic [31:0] core_rdata_q;
+  logic        core_run;
+  logic        core_run_q;
+  logic [2:0]  pending_q;
   logic        access;
   logic        write_access;
   logic        read_access;
@@ -76,28 +88,55 @@ module csr_bridge (
   logic [COUNTERS-1:0] counter_event;
   logic [15:0] counter_value [COUNTERS];
 
+  // Reg side reset sample
+  // The handshake flops see reg_rst_n only through this sample, so that the held request is loaded
+  // by a decision made on a clock edge. Only csr_ack and csr_rdata clear at once. The request level
+  // rises two cycles after the held request is taken, and only if the reset was still high at that
+  // edge, so that a request raised together with a reset is never passed to the core.
+  sync_2ff u_reg_reset_sample (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (reg_rst_n),
+    .q     (reg_run)
+  );
+
   // Reg side handshake
-  assign reg_idle = !req_level_q & !fetch_q & !csr_ack_q;
+  assign reg_idle = !(|taken_q) & !req_level_q & !fetch_q & !ack_phase_q;
   assign accept = reg_idle & csr_req & ack_fill_q[1] & !ack_sync;
   assign ack_seen = req_level_q & ack_sync;
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge reg_clk) begin
+    if (!reg_run) begin
+      taken_q <= '0;
       req_level_q <= 1'b0;
       fetch_q <= 1'b0;
-      csr_ack_q <= 1'b0;
+      ack_phase_q <= 1'b0;
     end else begin
-      if (accept) begin
+      taken_q <= {taken_q[0], accept};
+      if (taken_q[1]) begin
         req_level_q <= 1'b1;
       end else if (ack_seen) begin
         req_level_q <= 1'b0;
       end
       fetch_q <= ack_seen;
       if (fetch_q) begin
-        csr_ack_q <= 1'b1;
+        ack_phase_q <= 1'b1;
       end else if (!csr_req) begin
-        csr_ack_q <= 1'b0;
+        ack_phase_q <= 1'b0;
       end
+    end
+  end
+
+  // csr_ack follows ack_phase_q, and drops as soon as the reset asserts
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      csr_ack_q <= 1'b0;
+    end else if (!reg_run) begin
+      csr_ack_q <= 1'b0;
+    end else if (fetch_q) begin
+      csr_ack_q <= 1'b1;
+    end else if (!csr_req) begin
+      csr_ack_q <= 1'b0;
     end
   end
 
@@ -124,15 +163,15 @@ module csr_bridge (
 
   sync_2ff u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (1'b1),
     .d     (ack_q),
     .q     (ack_sync)
   );
 
-  // After a reg reset the synchronizer shows its reset value, not the core's acknowledge, so
-  // the first request waits until it has taken two real samples.
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // After a reg reset the first request waits for two samples of the core's acknowledge taken
+  // with the reset released, so that the acknowledge of an access still in flight is seen first.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_run) begin
       ack_fill_q <= '0;
     end else begin
       ack_fill_q <= {ack_fill_q[0], 1'b1};
@@ -140,10 +179,9 @@ module csr_bridge (
   end
 
   // Core side handshake
-  // The request synchronizer and ack_q have no reset, so that an access served before a core reset
-  // still shows as served after it and is never repeated. No access is served during the reset,
-  // but ack_q still falls with the request. At power-up ack_q settles on the third core_clk edge
-  // after the reg reset has cleared req_level_q.
+  // The request synchronizer, the pending stages and ack_q have no reset, so that an access
+  // acknowledged across a core reset is never repeated. At power-up they settle within four
+  // core_clk edges after the reg side has cleared req_level_q.
   sync_2ff u_req_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -151,16 +189,33 @@ module csr_bridge (
     .q     (req_sync)
   );
 
-  assign access = req_sync & !ack_q & rst_n;
+  // Core reset sample
+  // A reset that asserts near the edge that carries out an access can leave core_rdata_q with a
+  // mix of old and reset values. Such a reset is low at the next edge, so its sample withholds
+  // the acknowledge three cycles later.
+  sync_2ff u_core_reset_sample (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_run)
+  );
+
+  always_ff @(posedge clk) begin
+    core_run_q <= core_run;
+  end
+
+  assign access = req_sync & !ack_q & !(|pending_q) & core_run;
   assign write_access = access & req_write_q;
   assign read_access = access & !req_write_q;
 
+  // The access stays pending for three cycles while the reset samples of its edge and the next
+  // one arrive. A falling request cancels it.
   always_ff @(posedge clk) begin
-    if (access) begin
-      ack_q <= 1'b1;
-    end else if (!req_sync) begin
-      ack_q <= 1'b0;
-    end
+    pending_q <= {pending_q[1:0] & {2{req_sync}}, access};
+  end
+
+  always_ff @(posedge clk) begin
+    ack_q <= req_sync & (ack_q | (pending_q[2] & core_run & core_run_q));
   end
 
   // CONTROL and SCRATCH
