@@ -682,10 +682,8 @@ tied pin a tie cell of its own.
      - 49,612
      -
 
-The locked limits set the planned size at cells = 60,000, twice the first plan, because synthesis
-settings alone can move the count by about half (an allowance, not measured on this block).
-Sign-off allows 1.5 times that in the synthesized netlist, buffers and ties aside, which is
-90,000 cells against 34,736 in run 14.
+Sign-off allows the synthesized netlist, buffers and ties aside, 1.5 times the locked size of
+30,000 cells, which is 45,000 cells against 34,736 in run 14.
 
 Floorplan
 ---------

@@ -46,8 +46,8 @@ stage, gave the same figures.
 | hold, slow / typical / fast, routed | no negative slack | func +0.204 / +0.116 / +0.063 ns; shift the same | func +0.196 / +0.112 / +0.061 ns; shift the same |
 | setup at the typical and fast corners | no negative slack | +2.319 and +2.981 ns (func) | +2.316 and +2.979 ns (func) |
 | throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 | 7,680 |
-| placed standard cells | about 50,000 (first plan about 30,000) | 49,103 (fill aside), 37,940 synthesized | 49,739 (fill aside), 38,472 synthesized |
-| synthesized cells, buffers and ties aside | at most 90,000 (1.5 x cells = 60,000) | 33,795 | 34,256 |
+| placed standard cells | about 30,000 | 49,103 (fill aside), missed, from 37,940 synthesized | 49,739 (fill aside), missed, from 38,472 synthesized |
+| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,795 | 34,256 |
 | die outline | 2,790.24 x 1,859.76 um, 5,189,000 to 5,189,400 um2 | 5,189,177 um2 | the same (frozen) |
 | utilization | 46% at the floorplan | 45.8% at the floorplan, 48.9% routed | 49.0% routed |
 | core_clk insertion delay, extracted (`scripts/clock_report.tcl`) | at most 3.0 ns | 2.756 ns | 2.770 ns |
@@ -66,16 +66,17 @@ stage, gave the same figures.
 | gate-level simulation of the final netlist | every bench run | 22 of 22 | 24 of 24 |
 | existing cells moved by the ECOs, frozen tree, outline and pins | at most 300; kept | | 17 moved; clock tree, outline, pins and pin order unchanged |
 
+The placed counts miss the requirements' figure of about 30,000 because that figure was estimated
+before the RTL, while the frozen RTL synthesizes to about 34,000 to 39,000 cells and the flow adds
+repair buffers, ties, clock-tree cells, SRAM hold delays and antenna diodes. The specification plans
+about 50,000 placed cells from run 14's cells by unit and by source: 38,937 from synthesis, of which
+34,736 are kept, and 8,755 repair buffers, 159 port buffers, 2,411 ties, 1,985 clock-tree cells,
+1,236 SRAM hold delays and 330 antenna diodes added by the flow (`make cell-sources`).
+
 The runs are described in `runs/runs.rst`. The closure summary of each revision, doc/closure.rst,
 was written by `scripts/closure_page.py` from run 24: the release runs of the base and the ECO
 revision, ECO 1's sign-off run in `make signoff` (commit 51b93f7, so its IR drop is fed over the
 pin shapes), and the own checks on the same databases.
-
-The first plan of about 30,000 placed cells was an estimate made before the RTL. The specification
-now plans what the frozen RTL needs, with run 14's cells by unit and by source: 38,937 from
-synthesis, of which 34,736 are kept, and 8,755 repair buffers, 159 port buffers, 2,411 ties, 1,985
-clock-tree cells, 1,236 SRAM hold delays and 330 antenna diodes added by the flow (`make
-cell-sources`).
 
 Signoff's mutants check left five survivors on the frozen RTL (run 14, and the same five in a
 later `--only mutants` run on that RTL). Three are proved to change no output, one is argued and not
@@ -320,8 +321,8 @@ folder.
 ## Release 1.1, in progress
 
 Release 1.1 gives the base spare cells, so that a later functional change can be made in the
-metal and via layers alone, and shows on them that ECO 1 can be made that way. The function, every
-target of the specification and the locked limits are those of release 1.0. Main carries it:
+metal and via layers alone, and shows on them that ECO 1 can be made that way. The function and
+every target of the specification are those of release 1.0. Main carries it:
 
 - spare cells in 16 clusters (`flow/spares.tcl`, 818 cells, 9,054 um2), sized from ECO 1's proved
   gate-level patch (`eco/eco1_patch.py`, 69 cells), and placed in free sites with no cell moved;
@@ -355,7 +356,8 @@ CLOSURE_COMMIT=413436f`.
 | core clock setup, slow corner with OCV, routed | no negative slack | +0.224 ns (func), +3.393 ns (shift) |
 | hold, slow / typical / fast, routed | no negative slack | +0.240 / +0.132 / +0.062 ns, both modes |
 | throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 |
-| placed standard cells, utilization routed | about 50,000 | 50,197, 49.1% |
+| placed standard cells | about 30,000 | 50,197, missed |
+| utilization, routed | | 49.1% |
 | die outline | 2,790.24 x 1,859.76 um | 5,189,177 um2 (frozen) |
 | core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.796 and 0.498 ns |
 | registers on a clock leaf of csr_bridge and col_decoder | at most 6 | 6 and 6, 16 spare flops on tied clocks |
@@ -367,6 +369,9 @@ CLOSURE_COMMIT=413436f`.
 | line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 93.3% and 90% |
 | scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 983 bits each, 16 spare flops off the chains |
 | gate-level simulation of the final netlist | every bench run | 24 of 24 |
+
+As in release 1.0, the placed count misses about 30,000 because that figure was estimated before the
+RTL, and the 818 spare cells add to it.
 
 The record run took 105 minutes at 4 cores beside the ECO layouts, most of it in the gate-level
 saturation run (four copies of 15.7 million cycles, about 40 minutes each) and the mutants.
