@@ -201,10 +201,12 @@ discarded, its data pair is freed and it produces no output beats. Sets that wer
 before the drop are not touched.
 
 A data pair is taken by a set at its first symbol and freed when its last beat has been
-accepted on m_axis. There are three, so three sets can be in the block at once. With
-m_axis_tready high the pairs never run out at the full input rate. If m_axis_tready is held
-low long enough, the fourth set to start finds no free pair and is dropped. Whether a pair that
-is freed in the same cycle as a set marker is registered can take that set is not specified.
+accepted on m_axis. A new set takes the free pair with the lowest number, counting the pair of
+a set that its own marker drops as free. There are three, so three sets can be in the block at
+once. With m_axis_tready high the pairs never run out at the full input rate. If m_axis_tready
+is held low long enough, the fourth set to start finds no free pair and is dropped. Whether a
+pair that is freed in the same cycle as a set marker is registered can take that set is not
+specified.
 
 Output stream
 -------------
@@ -213,6 +215,8 @@ Each set produces 1,482 beats: rows 0 to 25 in order, 57 beats a row, with colum
 4b+3 of the row in beat b. Byte lane k (m_axis_tdata[8k+7:8k]) carries column 4b+k.
 m_axis_tlast is high on the last beat of the set (row 25, beat 56). Sets leave in the order
 in which they arrived, each once its column pass is done, without waiting for later input.
+With m_axis_tready high and no earlier set waiting to drain, the first beat of a set leaves at
+most 6,100 core cycles after its last symbol.
 
 .. list-table:: m_axis_tuser
    :header-rows: 1
@@ -268,8 +272,8 @@ The port is a four-phase handshake on reg_clk.
 2. The block does the access in the core domain and raises csr_ack. For a read, csr_rdata
    holds the value; for a write it is 0.
 3. The host drops csr_req.
-4. The block drops csr_ack in the next reg_clk cycle after it sees csr_req low. csr_rdata
-   keeps its value until the next acknowledge.
+4. The block drops csr_ack at the first rising edge of reg_clk that samples csr_req low.
+   csr_rdata keeps its value until the next acknowledge.
 
 The host raises csr_req again only after csr_ack has fallen. Each access is carried out
 exactly once.
@@ -302,7 +306,8 @@ Addresses are word addresses. Every register lives in the core domain.
      - STATUS
      - RO
      - 0x0000_0000
-     - [2:0] pair 0 state, [5:3] pair 1 state, [8:6] pair 2 state, [9] a set is being received
+     - [2:0] pair 0 state, [5:3] pair 1 state, [8:6] pair 2 state, [9] a set is being received,
+       [31:10] read 0
    * - 0x03
      - SCRATCH
      - RW
@@ -356,9 +361,10 @@ Addresses are word addresses. Every register lives in the core domain.
      - read 0, writes ignored
 
 RC registers are 16-bit counters in bits [15:0] that saturate at 0xFFFF and are cleared by a
-read. A read of a saturated counter returns 0xFFFF, and the events that came while it held
-0xFFFF are not counted. Writes to RO and RC registers are ignored and clear nothing. Pair
-state codes are 0 free, 1 filling, 2 full, 3 correcting, 4 corrected and 5 draining.
+read, and their bits [31:16] read 0. A read of a saturated counter returns 0xFFFF, and the
+events that came while it held 0xFFFF are not counted. Writes to RO and RC registers are
+ignored and clear nothing. Pair state codes are 0 free, 1 filling, 2 full, 3 correcting, 4
+corrected and 5 draining.
 
 ROW_CORRECT is sampled when each row's decoding starts, and COL_CORRECT when each column
 pass starts, so a write during a set takes effect from the next row or the next column pass.
@@ -367,7 +373,7 @@ is changed and row corrected is 0. With COL_CORRECT low, columns are still decod
 failures reported, but no byte is written and COLS_CORRECTED does not count.
 
 Counters count rows and columns as they are decided, so rows of a set that is later dropped
-may already have counted. Rows and columns of a set count once it has been accepted.
+may already have counted. Every row and column of an accepted set counts exactly once.
 
 In the ECO revision a row counts in ROWS_PATTERN when the row pass decides it without a flag
 and the lowest metric belongs to a test pattern other than 0 (pattern k uses the second choice
@@ -399,6 +405,10 @@ Where requests meet
      - the order is free: the read returns the state before or after the change
    * - a set marker inside a set while no other pair is free
      - the set in progress is dropped (SETS_DROP_MARKER counts) and the new set starts in its pair
+   * - a set marker in the cycle right after the symbol that dropped the set in progress for a
+       misplaced or missing row marker, with both other pairs held
+     - no pair is free, so the new set is dropped and SETS_DROP_FULL counts. From the second cycle
+       after that symbol the dropped set's pair is free.
    * - a counter read while events keep coming
      - the read returns the count up to its own core cycle; later events count from 0
    * - a pair freed in the cycle a set marker is registered

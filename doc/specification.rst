@@ -457,6 +457,15 @@ A row drains as soon as it is decided, whether or not more input follows. A full
 column pass as soon as col_decoder is idle, and a corrected set starts draining as soon as
 axis_out is idle, so the last set of a transfer leaves without waiting for another.
 
+This bounds the time from a set's last symbol to its first beat when m_axis_tready is high and no
+earlier set waits to drain. Row 31 is decided within 240 cycles of that symbol (Row schedule) and
+drains in the next 240. col_decoder is idle by then, because the previous set's last symbol came at
+least 7,680 cycles earlier, so the column pass starts at once and ends within 5,600 cycles
+(Column-pass schedule). axis_out is idle as well, since the previous set's 1,482 beats left at one
+a cycle, and the set starts to drain at once. The input and output registers, the macro reads and
+the hand-overs between units add 15 cycles. This gives 240 + 240 + 5,600 + 15 = 6,095 cycles,
+which *Whydah-ECC interface* (Output stream) rounds up to 6,100.
+
 The reliability banks and the column-syndrome banks belong to the filling and the correcting set,
 and they swap when a full set starts its column pass. Row 0 of a set therefore does not start
 draining while another set is full, because that set still owns the filling bank. At the full
