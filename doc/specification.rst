@@ -453,7 +453,7 @@ common rotation.
      - 5
      - the last beat is accepted on m_axis (free)
 
-A row drains as soon as it is decided, whether or not more input follows. A full set starts its
+A decided row drains 240 cycles after its decoding started, whether or not more input follows. A full set starts its
 column pass as soon as col_decoder is idle, and a corrected set starts draining as soon as
 axis_out is idle, so the last set of a transfer leaves without waiting for another.
 
