@@ -22,7 +22,7 @@ module whydah_ecc_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int CSR_TIMEOUT = 400;
   localparam int CSR_QUEUE_DEPTH = 256;
-  localparam int ACK_IN_FLIGHT = 5;
+  localparam int ACK_IN_FLIGHT = 6;
   localparam int DEFAULT_WATCHDOG = 200000;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_PHASE_NS = 13.1;
@@ -680,13 +680,14 @@ module whydah_ecc_tb;
     host_address = address;
   endtask
 
-  // Called on a reg_clk falling edge with the reg side idle. The reg side raises its request on the next
-  // reg_clk rising edge, and the task returns on the first core_clk rising edge after it, at which the
-  // core's first synchronizer stage takes the request.
+  // Called on a reg_clk falling edge with the reg side idle. The reg side takes the request on the next
+  // reg_clk rising edge and raises its request level two rising edges later. The task returns on the
+  // first core_clk rising edge after the level rises, at which the core's first synchronizer stage
+  // takes it.
   task automatic csr_raise_to_pickup(input logic write, input logic [5:0] address, input logic [31:0] data,
                                      output real raise_time, output real pickup_time);
     csr_raise(write, address, data);
-    @(posedge reg_clk);
+    repeat (3) @(posedge reg_clk);
     raise_time = $realtime;
     @(posedge core_clk);
     pickup_time = $realtime;
@@ -887,7 +888,8 @@ module whydah_ecc_tb;
       end else if (request_acked) begin
         report_error("csr_ack rose twice for one request");
       end
-      // An acknowledge already on its way through the synchronizer may still arrive early in the reset
+      // An acknowledge may still arrive early in the reset. The core decides it up to two core cycles after
+      // the reset asserts, which adds one reg_clk edge to the five that it takes to cross.
       if (core_reset_reg_cycles > ACK_IN_FLIGHT) begin
         report_error($sformatf("csr_ack rose %0d reg cycles into a core reset", core_reset_reg_cycles));
       end
@@ -1198,9 +1200,11 @@ module whydah_ecc_tb;
     csr_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after register-port resets");
   endtask
 
-  // Register-port reset a few ns after the core's first synchronizer stage has taken a SCRATCH write.
-  // The held request has no reset, so the core carries the write out as requested, and the first read
-  // after the reset must return it. Idle cycles before each write move the core_clk phase at the pickup.
+  // Register-port reset a few ns after the core's first synchronizer stage has taken a SCRATCH write,
+  // or, in the last four trials, just after the reg side took the write and before its request level
+  // rises. The held request has no reset, so the core carries the write out as requested, and the first
+  // read after the reset must return it. Idle cycles before each write move the core_clk phase at the
+  // pickup.
   task automatic reg_reset_pickup();
     real offsets [4] = '{0.5, 2.0, 4.0, 7.0};
     real raise_time;
@@ -1226,7 +1230,7 @@ module whydah_ecc_tb;
       repeat (4 + trial % 5) @(negedge reg_clk);
 
       if (trial >= 16) begin
-        // Before the pickup: carried out as requested or not at all
+        // Taken by the reg side, before the pickup
         csr_raise(1'b1, ADDR_SCRATCH, pattern);
         @(posedge reg_clk);
         raise_time = $realtime;
@@ -1253,10 +1257,9 @@ module whydah_ecc_tb;
       if (trial >= 16) begin
         if (value === pattern) begin
           carried_out++;
-        end
-        if (value !== pattern && value !== previous) begin
-          report_error($sformatf("reg reset %0.1f ns after the request rose: SCRATCH read %08h, not %08h or %08h",
-                                 assert_time - raise_time, value, pattern, previous));
+        end else begin
+          report_error($sformatf("reg reset %0.1f ns after the reg side took a write of %08h: SCRATCH read %08h",
+                                 assert_time - raise_time, pattern, value));
         end
       end else if (value !== pattern) begin
         report_error($sformatf("reg reset %0.1f ns after the core picked up a write of %08h: SCRATCH read %08h",
@@ -1266,15 +1269,18 @@ module whydah_ecc_tb;
     csr_expect(ADDR_CONTROL, 32'h2, 32'hFFFF_FFFF, "CONTROL after register-port resets during SCRATCH writes");
     csr_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after register-port resets during SCRATCH writes");
     csr_write_register(ADDR_CONTROL, CONTROL_RESET);
-    $display("reg resets at SCRATCH writes: pickup %0.1f to %0.1f ns after the request rose", phase_low, phase_high);
+    $display("reg resets at SCRATCH writes: pickup %0.1f to %0.1f ns after the request level rose", phase_low,
+             phase_high);
     $display("reg resets before the pickup: %0d of 4 writes carried out", carried_out);
   endtask
 
-  // Core reset while the acknowledge of an access crosses to the reg side. The bench counts the access
-  // as served at the third core_clk rising edge after the reg side raised its request (two synchronizer
-  // stages, then the access). A reset that begins after that edge must not repeat the access: a write
-  // leaves SCRATCH at its reset value, and a read returns the value from before the reset. A reset that
-  // begins on the falling edge before it holds the access off, and the access is carried out after it.
+  // Core reset around the edge that serves an access, the third core_clk rising edge after the reg side
+  // raised its request level (two synchronizer stages, then the access). A reset that begins on the
+  // falling edge before it holds the access off, and one that begins on the falling edge after it comes
+  // before the next rising edge, so the acknowledge is withheld. Both carry the access out again after
+  // the reset, on the reset state. A reset that begins 1.5 cycles or more after the serving edge must
+  // not repeat the access: a write leaves SCRATCH at its reset value, and a read returns the value from
+  // before the reset.
   task automatic core_reset_after_service();
     string access;
     real raise_time;
@@ -1286,6 +1292,7 @@ module whydah_ecc_tb;
     bit ok;
     bit write;
     bit early;
+    bit repeated;
     int cycles;
     int delay;
 
@@ -1294,6 +1301,7 @@ module whydah_ecc_tb;
       cycles = (trial / 2) % 2 == 0 ? 4 : 40;
       delay = trial / 4;
       early = delay == 6;
+      repeated = early || delay == 0;
       access = write ? "write" : "read";
       previous = 32'h5100_0000 | 32'(trial);
       pattern = 32'h5E00_0000 | 32'(trial);
@@ -1315,16 +1323,22 @@ module whydah_ecc_tb;
       if (!write && early && value !== 32'h0) begin
         report_error($sformatf("read held off by a %0d-cycle core reset returned %08h, not the reset value",
                                cycles, value));
-      end else if (!write && !early && value !== previous) begin
+      end else if (!write && repeated && value !== 32'h0) begin
+        report_error($sformatf("read served %0d.5 cycles before a %0d-cycle core reset returned %08h, %s", delay,
+                               cycles, value, "not the reset value"));
+      end else if (!write && !repeated && value !== previous) begin
         report_error($sformatf("read served %0d.5 cycles before a %0d-cycle core reset returned %08h, not %08h",
                                delay, cycles, value, previous));
       end
 
-      expected = (write && early) ? pattern : 32'h0;
+      expected = (write && repeated) ? pattern : 32'h0;
       csr_read(ADDR_SCRATCH, value);
-      if (write && !early && value === pattern) begin
+      if (write && !repeated && value === pattern) begin
         report_error($sformatf("write served %0d.5 cycles before a %0d-cycle core reset was repeated: SCRATCH %08h",
                                delay, cycles, value));
+      end else if (write && repeated && !early && value !== pattern) begin
+        report_error($sformatf("write served %0d.5 cycles before a %0d-cycle core reset was %s: SCRATCH %08h", delay,
+                               cycles, "not carried out again", value));
       end else if (value !== expected) begin
         report_error($sformatf("SCRATCH read %08h after a %0d-cycle core reset at a %s, expected %08h", value, cycles,
                                access, expected));
