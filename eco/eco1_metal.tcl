@@ -801,7 +801,9 @@ proc violating_pins {report} {
   return $pins
 }
 
-set diode_reach [ord::microns_to_dbu 60]
+# A changed pin can lie far from every cluster: on the base with the reset change the nearest free
+# diode to one of them was 195 um away
+set diode_reach [ord::microns_to_dbu 250]
 set diodes_used {}
 for {set round 1} {$round <= 3} {incr round} {
   set pins [violating_pins $reports_dir/eco1_metal_antennas.rpt]
