@@ -321,3 +321,13 @@ stage does not give.
      - 0 router violations, 0 DRC markers
      - 0.806 (base)
      - 30_clean_signoff.rst
+   * - 31
+     - base 1.1 with the register-port reset change from an empty build folder (``make gds``, 8 threads, beside bench, mutant and ECO work), ECO scripts rebuilt, metal-only ECO 1 clean on the second attempt; base ``--record`` run: SIGNOFF FAIL, gatesim time-outs of the final netlist's saturation run on a loaded machine; placement ECOs not finished
+     - 50,283 placed (base)
+     - +0.131 (base)
+     - 0
+     - +0.242 / +0.051 (base)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 0.809 (base)
+     - 31_reset_change.rst

@@ -8,7 +8,7 @@ flat block on IHP SG13G2 at 115.2 MHz with 15 SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of base 1.1 (run 27), drawn from its GDS by `scripts/layout_picture.py` (`make
+The routed layout of base 1.1 (run 31), drawn from its GDS by `scripts/layout_picture.py` (`make
 picture`). Release 1.0's layout (run 24) has the same floorplan without the spare cells.
 The data macros stand in two rows in the upper half, with band N above them and band M below, the
 row buffers and reliability and syndrome banks in the two rows below band M, and band S at the
@@ -31,7 +31,7 @@ inputs' content had changed; the last ran the ECO revision's step alone, after i
 run was killed for want of memory. Its databases give the same figures as runs 20 and
 22, and the views it rebuilt equal the committed ones byte for byte. Both revisions pass `signoff
 run --release` on run 24's databases (release 1.0, below). This is one level, so the flat timing
-that signoff reports is the block's own. Release 1.1, which adds spare cells and a metal-only ECO 1, gives SIGNOFF PASS on all four configurations in one `make signoff` from a clean checkout (run 30); its release runs have not been made, so it is not released yet (below).
+that signoff reports is the block's own. Release 1.1 adds spare cells, a metal-only ECO 1 and a register port that takes no decision from asynchronously reset logic. It is not signed off yet, and release 1.0.1 stays the release to use (below).
 
 ## Targets and results
 
@@ -322,8 +322,9 @@ folder.
 ## Release 1.1, in progress
 
 Release 1.1 gives the base spare cells, so that a later functional change can be made in the
-metal and via layers alone, and shows on them that ECO 1 can be made that way. The function and
-every target of the specification are those of release 1.0. Main carries it:
+metal and via layers alone, shows on them that ECO 1 can be made that way, and mends the register
+port's reset crossings. The function and every target of the specification are those of release
+1.0. Main carries it:
 
 - spare cells in 16 clusters (`flow/spares.tcl`, 818 cells, 9,054 um2), sized from ECO 1's proved
   gate-level patch (`eco/eco1_patch.py`, 69 cells), and placed in free sites with no cell moved;
@@ -333,71 +334,61 @@ every target of the specification are those of release 1.0. Main carries it:
 - ECO 1 in the metal and via layers alone (`make eco1-metal`, `eco/eco1_metal.tcl`) with its own
   sign-off configuration, signoff/whydah_ecc_eco1_metal.toml, and views;
 - a second repair pass in the placement ECOs, a bench run that takes ROWS_FAILED through its
-  saturation, and a sign-off thread count and sign-off slots in `make signoff`.
+  saturation, and a sign-off thread count and sign-off slots in `make signoff`;
+- a register port whose flops without reset take no enable or decision from logic that an
+  asynchronous reset changes: each side sees its own reset through a two-flop sample, the core
+  decides its acknowledge three cycles after the access and carries the access out again after
+  a reset that met it, and the reg side raises its request two reg_clk edges after taking it
+  (*Whydah-ECC specification*, Resets; design review RR-1 and RR-2). `scripts/reset_enables.py`
+  holds the RTL to that rule in CI.
 
-Release 1.1 is signed off and not yet released: release 1.0.1 stays the release to use until the
-release runs pass. Base 1.1 was built from an empty build folder in run 27 and its `--record` run
-gives SIGNOFF PASS whydah_ecc (30 passed). On that database the metal-only ECO 1 gives SIGNOFF
-PASS whydah_ecc_eco1_metal in its `--record` run (31 passed, run 28), and the placement ECOs give
-SIGNOFF PASS whydah_ecc_eco1 (30 passed) and whydah_ecc_eco (31 passed) in theirs (run 29), so
-runs/signoff.csv holds base 1.1's rows for all four configurations.
+Release 1.1 is not signed off. Release 1.0.1 stays the release to use.
 
-Run 30 is the sign-off that the requirements define: `make signoff` from a clean checkout of
-commit 413436f with an empty build folder, in 4 h 56 min (runs/30_clean_signoff.rst). It gives
-SIGNOFF PASS whydah_ecc (31 passed), whydah_ecc_eco1 (31), whydah_ecc_eco1_metal (32) and
-whydah_ecc_eco (32), each with its `record` check passing against those rows, and our own checks
-passed on the same databases. Every final DEF it built is identical to the recorded database's,
-and the views it rebuilt equal the committed ones (base 1.1's, run 27). Its memory peak was 32.3
-GB. The release runs, `make release-runs` on run 30's build folder, have not been made; after them
-the closure pages come from `make closure-page RUN="run N" CLOSURE_REPORTS=build/release
-CLOSURE_COMMIT=413436f`.
+Run 31 built base 1.1 with the reset change from an empty build folder, on the RTL of commit
+b3117ac (runs/31_reset_change.rst). Its `--record` run gives SIGNOFF FAIL whydah_ecc: 29 checks
+pass and gatesim fails, because the final netlist's saturation run had no verdict within its 80
+minutes from three of its four starts. The copies needed about 74 minutes of processor time on a
+machine loaded with two sign-off runs and an ECO layout, against about 39 minutes in runs 27 and 30.
+That run wrote the base's rows of runs/signoff.csv, and the committed views of the base and of the
+metal-only ECO 1 are this layout's. The metal-only ECO 1 on it is clean (0 cells added, removed,
+resized or moved, 0 router violations, 0 antenna nets), but its `--record` run did not finish.
+The placement ECOs have not been laid out on this base yet. eco/eco1.tcl, eco/eco2.tcl and the ECO
+patches are rebuilt on its netlists, while the ECO configurations' rows in runs/signoff.csv and
+views/whydah_ecc_eco_*.lib are still those of the layout before the change.
 
-| target | required | base 1.1 (run 27, `--record`) |
+Still to do for release 1.1: the placement ECOs' layouts and views, `--record` runs of the base, ECO
+1, the metal-only ECO 1 and the ECO revision, each with the machine to itself during its gate-level
+runs, then `make signoff` from a clean checkout and `make release-runs`. Runs 27 to 30 laid out and
+signed off base 1.1 before the reset change (run 30: `make signoff` from a clean checkout of commit
+413436f, SIGNOFF PASS on all four configurations). That layout is superseded and was never
+released. The ECO scripts and patches for it are those of commit 413436f.
+
+| target | required | base 1.1 (run 31, `--record`) |
 |---|---|---|
-| core clock setup, slow corner with OCV, routed | no negative slack | +0.224 ns (func), +3.393 ns (shift) |
-| hold, slow / typical / fast, routed | no negative slack | +0.240 / +0.132 / +0.062 ns, both modes |
+| core clock setup, slow corner with OCV, routed | no negative slack | +0.131 ns (func), +3.368 ns (shift) |
+| hold, slow / typical / fast, routed | no negative slack | +0.242 / +0.134 / +0.051 ns, both modes |
 | throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 |
-| placed standard cells | about 30,000 | 50,197, missed |
-| utilization, routed | | 49.1% |
+| placed standard cells | about 30,000 | 50,283, missed |
+| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,600 |
+| utilization, routed | | 49.2% |
 | die outline | 2,790.24 x 1,859.76 um | 5,189,177 um2 (frozen) |
-| core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.796 and 0.498 ns |
+| core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.899 and 0.527 ns |
 | registers on a clock leaf of csr_bridge and col_decoder | at most 6 | 6 and 6, 16 spare flops on tied clocks |
-| clock-pin slew at the typical corner | at most 150 ps | 148.4 ps |
-| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.102 ns (func), 0.200 ns (shift) |
+| clock-pin slew at the typical corner | at most 150 ps | 123.8 ps |
+| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.152 ns (func), 0.190 ns (shift) |
 | detailed-route violations, antennas, DRC, LVS | none, clean | 0, 0, 0 markers, clean |
-| static IR drop, fed at the chip's TopMetal2 crossings | at most 3% | 0.058% |
-| power, workload run | | 53.5 mW at the typical corner |
+| static IR drop, fed at the chip's TopMetal2 crossings | at most 3% | 0.044% |
+| power, workload run | | 53.7 mW at the typical corner |
 | line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 93.3% and 90% |
-| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 983 bits each, 16 spare flops off the chains |
-| gate-level simulation of the final netlist | every bench run | 24 of 24 |
+| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 984 bits each, 16 spare flops off the chains |
+| gate-level simulation of the final netlist | every bench run | 23 of 24, missed: saturation timed out from three of four starts |
 
 As in release 1.0, the placed count misses about 30,000 because that figure was estimated before the
 RTL, and the 818 spare cells add to it.
 
-The record run took 105 minutes at 4 cores beside the ECO layouts, most of it in the gate-level
-saturation run (four copies of 15.7 million cycles, about 40 minutes each) and the mutants.
-
-ECO 1 made both ways on base 1.1:
-
-| figure | placement ECO (whydah_ecc_eco1, `make eco1`) | metal-only (whydah_ecc_eco1_metal, `make eco1-metal`) |
-|---|---|---|
-| cells | 536 added, 134 removed, 10 resized, 1 moved | 74 spares taken (69 patch cells, 5 buf_4), 0 added, removed, resized or moved |
-| nets routed again | 1,017 in the edit session, 198 and 179 in the two repair passes, each with the 169 clock nets that carry a non-default rule | 301 changed nets and the 169 clock nets with a non-default rule |
-| setup, func at slow | +0.027 ns (sign-off `--record` run, run 29) | +0.179 ns (sign-off `--record` run, run 28) |
-| hold at fast, worst of both modes | +0.052 ns (sign-off, run 29) | +0.059 ns (sign-off, run 28) |
-| masks changed | every layer | metal and via layers |
-
-The placement ECO's figures come from its `--record` sign-off run on base 1.1 (run 29, SIGNOFF
-PASS whydah_ecc_eco1, 30 passed), and equal what `flow/eco_timing.tcl` gave on our own extraction
-in run 27. The metal-only ECO's come from its `--record` sign-off run on run 27's
-database, which also held placement, base layers, clock tree, outline and pins to the base and
-met its goals of 0 cells added, removed, resized and moved.
-
-The ECO revision (ECO 1 and ECO 2 by placement) on base 1.1, from its `--record` run (run 29):
-setup +0.168 ns (func, slow), hold +0.052 ns (fast, both modes), clock-pin slew 143.8 ps at the
-typical corner, IR drop 0.058%, 0 DRC markers, LVS clean, equivalence with its RTL's synthesized
-netlist over 5,181 registers, 8 cells of the base moved, committed views equal to the rebuilt
-ones, and gate-level row_pattern runs of 89 to 91 minutes on the final netlist (patience 8).
+The metal-only ECO 1 on this base takes 74 spares (69 patch cells and 5 buf_4) and one spare
+antenna diode 194.6 um from the pin it protects, and changes 295 nets. The script's timing after the edits, before the
+reroute, gave setup +0.131 ns and hold +0.051 ns; the routed result has not been timed by sign-off. Its scan shift, clock leaves and clock report pass.
 
 ## Layout of the repository
 
