@@ -2,10 +2,10 @@
 include = ["signoff/whydah_ecc.limits.toml", "signoff/whydah_ecc.sources.toml"]
 design = "build/eco2/design.json"
 # The gate-level row_pattern run (31.5 million core cycles, ROWS_PATTERN and ROWS_FAILED through
-# saturation) did not end on the final netlist inside 80 minutes (20, patience 4) with four copies
-# at once beside a layout, where the base's saturation run of half its length took 39 minutes
-# (run 29). Patience 8 gives it 160 minutes.
-patience = 8
+# saturation) took 80 to 89 minutes on the final netlist on the machine of runs 27 to 30, where the
+# base's saturation run of half its length took 39. The machine of runs 31 and 32 runs the RTL bench
+# 1.9 times slower, which puts it near 170 minutes. Patience 12 gives it 240 minutes.
+patience = 12
 
 # Hand-off views of the ECO revision (make views-eco-update), held equal to the rebuilt ones
 [[rebuilt]]

@@ -1,7 +1,10 @@
 # Revision with ECO 1 (erasure rule), on the copy that make eco1-src builds
 include = ["signoff/whydah_ecc.limits.toml", "signoff/whydah_ecc.sources.toml"]
 design = "build/eco1/design.json"
-patience = 4
+# The gate-level saturation run (15.74 million core cycles) took 39 minutes of processor time on the
+# final netlist on the machine of runs 27 to 30 and about 75 on that of runs 31 and 32, which runs
+# the RTL bench 1.9 times slower. Patience 8 gives it 160 minutes.
+patience = 8
 
 # Layout: the ECO scripts on the base's routed database (make eco1)
 [files]
