@@ -42,16 +42,16 @@ whydah_ecc_eco1,synth_cells,38526
 whydah_ecc_eco1,timed_endpoints,34040
 whydah_ecc_eco1,wire_length_um,4.66693e+06
 whydah_ecc_eco1_metal,bench_set_cycles,7680
-whydah_ecc_eco1_metal,cell_area_um2,806410
+whydah_ecc_eco1_metal,cell_area_um2,808956
 whydah_ecc_eco1_metal,core_area_um2,5.0624e+06
 whydah_ecc_eco1_metal,die_area_um2,5.18918e+06
 whydah_ecc_eco1_metal,excepted_endpoints,892
 whydah_ecc_eco1_metal,exceptions,29
-whydah_ecc_eco1_metal,hold_slack_ns,0.059449
+whydah_ecc_eco1_metal,hold_slack_ns,0.055618
 whydah_ecc_eco1_metal,max_delays_ns,48.68
 whydah_ecc_eco1_metal,period_ns,8.68
-whydah_ecc_eco1_metal,power_mw,53.5208
-whydah_ecc_eco1_metal,setup_slack_ns,0.179399
-whydah_ecc_eco1_metal,synth_cells,38526
-whydah_ecc_eco1_metal,timed_endpoints,34040
-whydah_ecc_eco1_metal,wire_length_um,4.65047e+06
+whydah_ecc_eco1_metal,power_mw,53.7223
+whydah_ecc_eco1_metal,setup_slack_ns,-0.560542
+whydah_ecc_eco1_metal,synth_cells,38126
+whydah_ecc_eco1_metal,timed_endpoints,34074
+whydah_ecc_eco1_metal,wire_length_um,4.67786e+06

@@ -127,9 +127,10 @@ COLS_CORRECTED saturates on the way. We measured the run with signoff's own simu
 |---|---|---|---|
 | saturation, RTL (`signoff run signoff/whydah_ecc.toml --only design,bench`) | 15.74 million | 160 s | 40 min (10 min, patience 4) |
 | saturation, gate level from two random starts, on a netlist synthesized for this measurement | 15.74 million | 363 s and 378 s | 80 min (20 min, patience 4) |
-| row_pattern of the ECO revision, RTL (`signoff run signoff/whydah_ecc_eco.toml --only design,bench`) | 31.5 million | 299 s | 40 min |
+| row_pattern of the ECO revision, RTL (`signoff run signoff/whydah_ecc_eco.toml --only design,bench`) | 31.5 million | 299 s | 40 min (patience 4) then; now 120 min (patience 12) |
 | saturation, gate level, base 1.1's synthesized and final netlists (sign-off run of run 27, four copies each) | 15.74 million | 4.8 to 5.1 min and 38.6 to 38.8 min | 80 min (20 min, patience 4) |
-| row_pattern, gate level, the ECO revision's synthesized and final netlists (first record run of run 29) | 31.5 million | 12 to 13 min, and no verdict within the time-out | 80 min (20 min, patience 4); now 160 min (patience 8) |
+| row_pattern, gate level, the ECO revision's synthesized and final netlists (first record run of run 29) | 31.5 million | 12 to 13 min, and no verdict within the time-out | 80 min (20 min, patience 4); 160 min (patience 8) in run 29, now 240 min (patience 12) |
+| saturation, RTL, then gate level on base 1.1's synthesized and final netlists after the reset change (record run of run 32, on a machine about 1.9 times slower) | 15.74 million | 297 s; 9.1 to 9.6 min and 74.4 to 78.1 min | 40 and 80 min (patience 4); now 80 and 160 min (patience 8) |
 
 The measurement netlist came from a plain Yosys run (read_slang, `synth -flatten -noabc`, ABC on the
 kit's slow Liberty) with 25,193 cells, about two thirds of the flow's synthesized cells, and was
@@ -345,25 +346,41 @@ port's reset crossings. The function and every target of the specification are t
 Release 1.1 is not signed off. Release 1.0.1 stays the release to use.
 
 Run 31 built base 1.1 with the reset change from an empty build folder, on the RTL of commit
-b3117ac (runs/31_reset_change.rst). Its `--record` run gives SIGNOFF FAIL whydah_ecc: 29 checks
-pass and gatesim fails, because the final netlist's saturation run had no verdict within its 80
-minutes from three of its four starts. The copies needed about 74 minutes of processor time on a
-machine loaded with two sign-off runs and an ECO layout, against about 39 minutes in runs 27 and 30.
-That run wrote the base's rows of runs/signoff.csv, and the committed views of the base and of the
-metal-only ECO 1 are this layout's. The metal-only ECO 1 on it is clean (0 cells added, removed,
-resized or moved, 0 router violations, 0 antenna nets), but its `--record` run did not finish.
-The placement ECOs have not been laid out on this base yet. eco/eco1.tcl, eco/eco2.tcl and the ECO
-patches are rebuilt on its netlists, while the ECO configurations' rows in runs/signoff.csv and
+b3117ac (runs/31_reset_change.rst). Run 32 made its `--record` run on that database
+(runs/32_record_runs.rst): SIGNOFF PASS whydah_ecc, 30 checks passed, with the figures of the
+table below. They equal those of run 31's record run, which failed gatesim on time-outs, so the
+base's rows of runs/signoff.csv are unchanged. The committed views of the base and of the
+metal-only ECO 1 are this layout's. The metal-only ECO 1 on it is routed clean (0 cells added,
+removed, resized or moved, 0 router violations, 0 antenna nets), but its `--record` run in run 32
+gives SIGNOFF FAIL whydah_ecc_eco1_metal: 30 checks pass and slack fails, with setup -0.561 ns at
+the slow corner on 8 endpoints from phase_two_q through the spare nor2b_1 that the patch uses in
+its place, which drives spares about 220 um away. signoff/pending lists it, and the spare
+assignment is to be redone on this base. That run wrote the metal-only ECO 1's rows of
+runs/signoff.csv.
+
+This machine runs the benches about 1.9 times slower than the one of runs 27 to 30: the RTL
+saturation run took 297 s of processor time against 160 s, and on the final netlist its
+gate-level copies took 74 to 78 minutes against 39, one minute short of their time-out at patience
+4. The base, ECO 1 and the metal-only ECO 1 now have patience 8 and the ECO revision patience 12,
+which only stretches the time-outs. Here the sign-off runs take about twice as long as in run 30,
+and ECO 1's layout more than four times as long.
+
+The placement ECOs on this base are not finished. In run 32 ECO 1's edit and repair sessions
+ended clean (0 router violations, 0 antenna nets, extracted setup +0.049 ns ahead of the last
+pass) after 234 minutes of running, and its last pass and the ECO revision were still to run when
+run 32 ended. eco/eco1.tcl, eco/eco2.tcl and the ECO patches are rebuilt on this base's
+netlists, while the rows of ECO 1 and the ECO revision in runs/signoff.csv and
 views/whydah_ecc_eco_*.lib are still those of the layout before the change.
 
-Still to do for release 1.1: the placement ECOs' layouts and views, `--record` runs of the base, ECO
-1, the metal-only ECO 1 and the ECO revision, each with the machine to itself during its gate-level
-runs, then `make signoff` from a clean checkout and `make release-runs`. Runs 27 to 30 laid out and
+Still to do for release 1.1: the metal-only ECO 1's spare assignment and its sign-off, ECO 1's
+last pass and the ECO revision's layout with its views and our own checks, `--record` runs of
+ECO 1 and the ECO revision, then `make signoff` from a clean checkout and `make release-runs`.
+Runs 27 to 30 laid out and
 signed off base 1.1 before the reset change (run 30: `make signoff` from a clean checkout of commit
 413436f, SIGNOFF PASS on all four configurations). That layout is superseded and was never
 released. The ECO scripts and patches for it are those of commit 413436f.
 
-| target | required | base 1.1 (run 31, `--record`) |
+| target | required | base 1.1 (run 32, `--record`) |
 |---|---|---|
 | core clock setup, slow corner with OCV, routed | no negative slack | +0.131 ns (func), +3.368 ns (shift) |
 | hold, slow / typical / fast, routed | no negative slack | +0.242 / +0.134 / +0.051 ns, both modes |
@@ -381,14 +398,14 @@ released. The ECO scripts and patches for it are those of commit 413436f.
 | power, workload run | | 53.7 mW at the typical corner |
 | line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 93.3% and 90% |
 | scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 984 bits each, 16 spare flops off the chains |
-| gate-level simulation of the final netlist | every bench run | 23 of 24, missed: saturation timed out from three of four starts |
+| gate-level simulation of the final netlist | every bench run | 24 of 24, on the synthesized and final netlists from four starts each |
 
 As in release 1.0, the placed count misses about 30,000 because that figure was estimated before the
 RTL, and the 818 spare cells add to it.
 
 The metal-only ECO 1 on this base takes 74 spares (69 patch cells and 5 buf_4) and one spare
-antenna diode 194.6 um from the pin it protects, and changes 295 nets. The script's timing after the edits, before the
-reroute, gave setup +0.131 ns and hold +0.051 ns; the routed result has not been timed by sign-off. Its scan shift, clock leaves and clock report pass.
+antenna diode 194.6 um from the pin it protects, and changes 295 nets. Its scan shift, clock
+leaves and clock report pass (run 31), and sign-off finds it 0.561 ns short of setup (run 32).
 
 ## Layout of the repository
 
