@@ -107,7 +107,7 @@ ECO 1's placement layout
 ------------------------
 
 ``make eco1 eco2 ECO_THREADS=8`` started at 02:46 on the base's final database, beside the record
-runs. It did not end in this run.
+runs. ECO 1 ended at 07:34; the ECO revision's edit session was still running when run 32 ended.
 
 .. list-table:: ECO 1's sessions in run 32
    :header-rows: 1
@@ -130,11 +130,13 @@ runs. It did not end in this run.
        routed again, from 693 violations to 0 after ten iterations, two of them about 20
        minutes each on one worker with 41 violations left
    * - final (``6_final``)
-     - started at 07:11
-     - extracted input +0.049 ns setup, +0.051 ns hold (fast); not finished when run 32 ended
+     - 22.3 min
+     - extracted input +0.049 ns setup, +0.051 ns hold (fast); 2 cells resized and 4 pin swaps
+       (+0.205 ns on estimates); 0 router violations, 0 nets over the antenna ratio; GDS at 07:34
 
 Run 30 built the whole of ECO 1 in 53.7 minutes on the faster machine, on the layout before the
 reset change. The edit session's router here started from 4,454 violations, and the repair
 session's last iterations ran on a single worker for about 20 minutes each. Where those
-violations lay was not read: the router writes its report only at the end. The ECO revision's
-layout (``make eco2``) and its views, and our own checks on both ECO layouts, were not reached.
+violations lay was not read: the router writes its report only at the end. ECO 1's result was
+not timed by sign-off or by our own extraction in this run. The ECO revision's layout (``make
+eco2``) and its views, and our own checks on both ECO layouts, were not finished.

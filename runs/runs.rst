@@ -332,7 +332,7 @@ stage does not give.
      - 0.809 (base)
      - 31_reset_change.rst
    * - 32
-     - ``--record`` runs on run 31's databases, each beside at most one other sign-off run and ECO 1's layout: base SIGNOFF PASS (rows unchanged); metal-only ECO 1 SIGNOFF FAIL on setup; patience raised for a machine 1.9 times slower; ECO 1's edit and repair sessions clean, its last pass and the ECO revision not finished
+     - ``--record`` runs on run 31's databases, each beside at most one other sign-off run and ECO 1's layout: base SIGNOFF PASS (rows unchanged); metal-only ECO 1 SIGNOFF FAIL on setup; patience raised for a machine 1.9 times slower; ECO 1's layout clean in 256 minutes of running, the ECO revision's not finished
      - 50,283 placed (base and metal-only ECO 1)
      - +0.131 (base), -0.561 (metal-only ECO 1)
      - -2.603 (metal-only ECO 1)

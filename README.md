@@ -365,15 +365,15 @@ gate-level copies took 74 to 78 minutes against 39, one minute short of their ti
 which only stretches the time-outs. Here the sign-off runs take about twice as long as in run 30,
 and ECO 1's layout more than four times as long.
 
-The placement ECOs on this base are not finished. In run 32 ECO 1's edit and repair sessions
-ended clean (0 router violations, 0 antenna nets, extracted setup +0.049 ns ahead of the last
-pass) after 234 minutes of running, and its last pass and the ECO revision were still to run when
+The placement ECOs on this base are not finished. In run 32 ECO 1's layout ended clean (0 router
+violations, 0 antenna nets, extracted setup +0.049 ns ahead of its last pass) after 256 minutes of
+running, but has not been timed by sign-off, and the ECO revision's layout was still running when
 run 32 ended. eco/eco1.tcl, eco/eco2.tcl and the ECO patches are rebuilt on this base's
 netlists, while the rows of ECO 1 and the ECO revision in runs/signoff.csv and
 views/whydah_ecc_eco_*.lib are still those of the layout before the change.
 
-Still to do for release 1.1: the metal-only ECO 1's spare assignment and its sign-off, ECO 1's
-last pass and the ECO revision's layout with its views and our own checks, `--record` runs of
+Still to do for release 1.1: the metal-only ECO 1's spare assignment and its sign-off, the ECO
+revision's layout with its views and our own checks on both placement ECOs, `--record` runs of
 ECO 1 and the ECO revision, then `make signoff` from a clean checkout and `make release-runs`.
 Runs 27 to 30 laid out and
 signed off base 1.1 before the reset change (run 30: `make signoff` from a clean checkout of commit
