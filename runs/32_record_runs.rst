@@ -1,5 +1,5 @@
 Run 32: record runs and placement ECOs on base 1.1 with the register-port reset change
-=====================================================================================
+======================================================================================
 
 Run 32 took run 31's build folder (base 1.1 with the reset change of commit b3117ac, and its
 metal-only ECO 1) on to the placement ECOs, and made the ``--record`` sign-off runs of the base,
