@@ -289,8 +289,11 @@ is released inside the block through a two-flop synchronizer on its own clock, s
 the second rising edge of its clock after the pin rises. The first symbol is taken at the third
 rising edge of core_clk and the first register request at the seventh of reg_clk. A reset of one domain leaves the other domain's registers alone. A core reset drops
 every row and set in flight and holds m_axis_tvalid low, and a register-port reset returns the reg
-side to idle and drops csr_ack. *Whydah-ECC interface* gives the full behaviour, including accesses
-that meet a reset.
+side to idle and drops csr_ack and the request it had not yet passed to the core. Either clock may
+be stopped while its domain is in reset, at power-up or later, and either may start first: neither
+side passes a request or an acknowledge from its power-up state, and a request raised while
+core_clk is stopped is carried out once the core reset has ended. *Whydah-ECC interface* gives the
+full behaviour, including accesses that meet a reset.
 
 In functional mode each reset pin reaches only its own synchronizer, and the block's constraints
 bound that path by one core cycle (8.68 ns, as a maximum delay) rather than timing it against a

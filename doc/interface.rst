@@ -427,7 +427,7 @@ reg_clk.
 A core reset alone discards every row and set in flight, holds m_axis_tvalid low and
 ignores the rc inputs. The registers return to their reset values. The core serves no
 register access while it is in reset. The core carries out an access on one core_clk edge and
-acknowledges it three cycles later. If the core reset asserts before the next core_clk edge, the
+acknowledges it three cycles later. If the core reset asserts before that acknowledging edge, the
 acknowledge is withheld and the access is carried out again after the reset ends, on the reset
 state, and acknowledged once. If the reset asserts later, the access took effect before it and
 is never repeated, a read returns the value from before the reset, and csr_ack arrives as usual,
@@ -435,9 +435,19 @@ during the reset or after it. A request that the core had not yet carried out wh
 came is carried out after the reset ends, on the reset state, and acknowledged once. A symbol with
 rc_set_start in the first cycle after the reset ends starts a set.
 
-A register-port reset alone returns the reg side to idle and drops csr_ack at once. A request
-that the reg side took before the reset asserted is carried out by the core as requested, and
-its effect stands. A request raised together with the reset is never taken. The first request
+Either clock may be stopped while its domain is in reset, at power-up or later, and either may
+start first. While a domain is in reset its side of the handshake raises nothing toward the
+other, whatever state its flops powered up in: the reg side passes no request to the core, and
+the core acknowledges none. A request that the host raises while core_clk is stopped with the
+core in reset is carried out once the core reset has ended and core_clk runs, and acknowledged
+once.
+
+A register-port reset alone returns the reg side to idle and drops csr_ack and the request
+level to the core at once. The reg side passes a request to the core two reg_clk edges after it
+takes it. A request that the core's synchronizer had taken before the reset asserted is carried
+out as requested, and its effect stands; one that the reset met earlier is never carried out. The
+held request does not change meanwhile, so an access is carried out as requested or not at all.
+A request raised together with the reset is never taken. The first request
 after the reset is acknowledged once the core's side of the earlier access has finished. Data
 flow on the rc and m_axis ports goes on unchanged.
 

@@ -505,37 +505,60 @@ after the reset on the reset state, and is acknowledged once.
 
 The flops that carry an access across a reset have no reset: the request synchronizer, the held
 request, the read-data register, the pending stages and the acknowledge flop. Nothing that a reset
-clears asynchronously reaches their enables, so each side sees its own reset only through a
-two-flop sample of it (u_core_reset_sample, u_reg_reset_sample). The core carries out an access on
-one core_clk edge and decides its acknowledge three cycles later, from the samples of the reset
-taken at that edge and at the next one. A reset that asserts close enough to the access to touch
-its read data or its write is always low at the next edge, so the acknowledge is withheld and the
-access is carried out again once the reset has ended, on the reset state. A reset that asserts
-after the next edge leaves the access acknowledged and never repeated. It took effect before the
-reset, a read returns the value from before the reset, and csr_ack can arrive during the reset or
-after it. A reset that asserts within a flop's setup and hold window of the next edge gives one
-outcome or the other, decided by one synchronized sample. For example, a read of ROWS_FAILED
-carried out 0.5 core cycles before a core reset is carried out again after it and returns 0, and
-one carried out 1.5 cycles before it returns the count from before the reset.
+clears asynchronously reaches their enables, so each side sees its own reset through a two-flop
+sample of it (u_core_reset_sample, u_reg_reset_sample). The core carries out an access on one
+core_clk edge and decides its acknowledge three cycles later, from the samples of the reset taken
+at the serving edge and at the next one, and from the core reset itself at the acknowledging edge,
+which can only withhold it. A reset that asserts before the acknowledging edge withholds the
+acknowledge, and the access is carried out again once the reset has ended, on the reset state. A
+reset that asserts close enough to the access to touch its read data or its write is always low
+at the next edge, so its sample withholds the acknowledge however short the reset is. A reset that
+asserts after the acknowledging edge leaves the access acknowledged and never repeated. It took
+effect before the reset, a read returns the value from before the reset, and csr_ack can arrive
+during the reset or after it. A reset that asserts within a flop's setup and hold window of the
+acknowledging edge gives one outcome or the other, decided in the one acknowledge flop. For
+example, a read of ROWS_FAILED carried out 2.5 core cycles before a core reset is carried out
+again after it and returns 0, and one carried out 3.5 cycles before it returns the count from
+before the reset.
 
 The reg side's held request (write, address and write data) has no reset either, so that the
 access in flight is carried out as requested or not at all. It loads only on a decision of the reg
-side's handshake flops, which also see reg_rst_n only through their sample. The reg side takes a
+side's handshake flops, which see reg_rst_n only through their sample. The reg side takes a
 request at the first rising edge of reg_clk that samples csr_req high while it is idle, and raises
-its request level to the core two reg_clk edges later, only if its reset had not asserted by the
-edge that took the request. A request raised together with a reg reset is therefore never passed
-to the core. The core's synchronizer passes the level in two core_clk edges, and the core carries
-out the access on the third core_clk edge after the level rises. These registers are read only while the synchronized request is high.
+its request level to the core two reg_clk edges later. The level that crosses (req_level_q) has an
+asynchronous reset besides: it clears at once when reg_rst_n asserts, and rises only if the reset
+is released at that edge. The reg side's own copy of it (req_busy_q), which decides when the held
+request may load again, clears only through the sample. A request raised together with a reg reset,
+or met by one before its level rises, is therefore never passed to the core. The core's
+synchronizer passes the level in two core_clk edges, and the core carries out the access on the
+third core_clk edge after the level rises. These registers are read only while the synchronized
+request is high.
 
-A register-port reset alone returns the reg side to idle and drops csr_ack at once. The handshake
-flops return to idle within three reg_clk edges. The core completes the access in flight, and the
-first request after the reset is passed to the core only after the core's acknowledge has been seen
-low. Data flow through the core continues unchanged.
+Power-up needs no clock. The flops without reset start at any value, and either clock may stay
+stopped while its domain is in reset. Neither level that crosses can then rise from that state:
+the request level is held low by the reg reset, and the acknowledge rises only with the core reset
+released. Each reset pin reaches the block through reset_sync, whose flops the pin clears at once,
+so a domain's reset stays low for the first two edges of its clock whatever came before. The
+samples and the other handshake flops take a known state in those two edges and the next two. An
+access that the core makes from its power-up state can only fall in its first two edges, while the
+core reset holds every register that an access changes, and it is never acknowledged. A request
+that stands when core_clk starts is carried out once, after the core reset ends.
+
+A register-port reset alone returns the reg side to idle and drops csr_ack and the request level
+at once. The handshake flops return to idle within three reg_clk edges. The core completes an
+access that its synchronizer had already taken, and the first request after the reset is passed
+to the core only after the core's acknowledge has been seen low. Data flow through the core
+continues unchanged.
 
 ``scripts/reset_enables.py`` holds the RTL to this rule. It walks the enable, synchronous reset,
 clock-gate enable and data cones of every flop without reset back to flops and ports, and fails on
-one that reaches a flop with an asynchronous reset or a reset port. The read-data register's data
-and the first stage of each reset sample are walked for their enables alone.
+one that reaches a flop with an asynchronous reset or a reset port. The read-data register's data,
+the first stage of each reset sample and the first stage of the request synchronizer are walked for
+their enables alone, and the acknowledge flop's data may reach the core reset and nothing else
+that a reset clears. The check does not tell whether the core reset enters the acknowledge as a
+term of its rise or of its hold; the power-up runs (``scripts/powerup.sh``) and the bench's
+core-reset runs stand for that. ``tests/reset_enables_test.sh`` shows the check failing on three
+patched copies.
 
 Clocks and modes
 ----------------

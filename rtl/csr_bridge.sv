@@ -8,10 +8,16 @@
 // level that guards them is low, so they cross without synchronizers.
 //
 // The flops without reset carry an access across a reset of either side, so nothing that a reset
-// clears asynchronously may reach their enables. Each side sees its own reset only through a
-// two-flop sample of it. The core acknowledges an access three cycles after carrying it out, and
-// only if both samples taken at and after that edge show no reset; otherwise it carries the access
-// out again once the reset has ended.
+// clears asynchronously may reach their enables. Each side sees its own reset through a two-flop
+// sample of it. The core acknowledges an access three cycles after carrying it out, and only if
+// both samples taken at and after that edge show no reset and the reset is still released at the
+// acknowledging edge; otherwise it carries the access out again once the reset has ended.
+//
+// The two levels that cross are known while their own side is in reset, with or without its
+// clock: the request level clears at once with the reg reset, and the acknowledge can only rise
+// while the core reset is released. A reset pin is released through reset_sync, so either reset
+// is low at the first two edges of its clock, which is as long as the samples and the other
+// handshake flops hold their power-up state.
 module csr_bridge (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -56,6 +62,7 @@ module csr_bridge (
 
   // Reg side
   logic        req_level_q;
+  logic        req_busy_q;
   logic        fetch_q;
   logic        csr_ack_q;
   logic [31:0] csr_rdata_q;
@@ -101,22 +108,24 @@ module csr_bridge (
   );
 
   // Reg side handshake
-  assign reg_idle = !(|taken_q) & !req_level_q & !fetch_q & !ack_phase_q;
+  // req_busy_q is the request level as the reg side itself sees it. It clears only through the
+  // reset sample, so that the held request is not taken again while the core may still read it.
+  assign reg_idle = !(|taken_q) & !req_busy_q & !fetch_q & !ack_phase_q;
   assign accept = reg_idle & csr_req & ack_fill_q[1] & !ack_sync;
-  assign ack_seen = req_level_q & ack_sync;
+  assign ack_seen = req_busy_q & ack_sync;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_run) begin
       taken_q <= '0;
-      req_level_q <= 1'b0;
+      req_busy_q <= 1'b0;
       fetch_q <= 1'b0;
       ack_phase_q <= 1'b0;
     end else begin
       taken_q <= {taken_q[0], accept};
       if (taken_q[1]) begin
-        req_level_q <= 1'b1;
+        req_busy_q <= 1'b1;
       end else if (ack_seen) begin
-        req_level_q <= 1'b0;
+        req_busy_q <= 1'b0;
       end
       fetch_q <= ack_seen;
       if (fetch_q) begin
@@ -124,6 +133,20 @@ module csr_bridge (
       end else if (!csr_req) begin
         ack_phase_q <= 1'b0;
       end
+    end
+  end
+
+  // The request level that crosses to the core: req_busy_q, cleared at once by the reg reset, so
+  // that the core sees no request from the reg side's power-up state while reg_clk is stopped
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      req_level_q <= 1'b0;
+    end else if (!reg_run) begin
+      req_level_q <= 1'b0;
+    end else if (taken_q[1]) begin
+      req_level_q <= 1'b1;
+    end else if (ack_seen) begin
+      req_level_q <= 1'b0;
     end
   end
 
@@ -180,8 +203,10 @@ module csr_bridge (
 
   // Core side handshake
   // The request synchronizer, the pending stages and ack_q have no reset, so that an access
-  // acknowledged across a core reset is never repeated. At power-up they settle within four
-  // core_clk edges after the reg side has cleared req_level_q.
+  // acknowledged across a core reset is never repeated. At power-up an access made from their
+  // power-up state falls in the first two core_clk edges, while the core reset holds every
+  // register it could change, and is never acknowledged: core_run and core_run_q show the reset
+  // from the third and fourth edge on, and rst_n holds the acknowledge low before that.
   sync_2ff u_req_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -214,8 +239,11 @@ module csr_bridge (
     pending_q <= {pending_q[1:0] & {2{req_sync}}, access};
   end
 
+  // rst_n is a term of the rise alone: a reset that meets the acknowledging edge either withholds
+  // the acknowledge or lets it pass, and the data it vouches for was taken three cycles earlier
+  // with the reset released at that edge and the next.
   always_ff @(posedge clk) begin
-    ack_q <= req_sync & (ack_q | (pending_q[2] & core_run & core_run_q));
+    ack_q <= req_sync & (ack_q | (pending_q[2] & core_run & core_run_q & rst_n));
   end
 
   // CONTROL and SCRATCH

@@ -8,7 +8,9 @@ the flops. For every flop without an asynchronous reset in the scope, the combin
 its enable, its synchronous reset, the enable of a clock gate that drives its clock, and its data
 input is walked back to flops and ports. The walk fails on the output of a flop with an
 asynchronous reset or set, on a net that drives such a pin, and on a reset port. The data inputs
-named in DATA_ONLY are walked for the enable alone, with the reason given there.
+named in DATA_ONLY are walked for the enable alone, with the reason given there. The data input
+of a flop named in RESET_TERM may reach the one reset net named there and nothing else; the check
+does not tell whether that net enters as a term of a rise or of a hold.
 """
 
 import argparse
@@ -23,6 +25,15 @@ DATA_ONLY = {
     "u_csr_bridge.core_rdata_q": "read data; the acknowledge is withheld when a core reset meets its capture",
     "u_csr_bridge.u_core_reset_sample.stage1_q": "first stage of the two-flop sample of the core reset",
     "u_csr_bridge.u_reg_reset_sample.stage1_q": "first stage of the two-flop sample of the reg reset",
+    "u_csr_bridge.u_req_sync.stage1_q": "first stage of the request synchronizer; the request level that it "
+                                        "samples clears at once with the reg reset, a level change like any other",
+}
+
+# Flops whose data input may reach one named reset net and nothing else that a reset clears
+RESET_TERM = {
+    "u_csr_bridge.ack_q": ("core_reset_n", "the acknowledge; the released core reset is a term of its rise, so a "
+                           "reset at its edge withholds it or lets it pass, and the data it vouches for was taken "
+                           "three cycles earlier"),
 }
 
 NO_RESET = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
@@ -143,8 +154,11 @@ def main():
         data_only = next((reason for name, reason in DATA_ONLY.items() if register.startswith(name)), None)
         if data_only is None:
             pins["D"] = cell["connections"]["D"]
+        reset_term = next((term for name, (term, _) in RESET_TERM.items() if register == name), None)
         for pin, bits in pins.items():
             hits = cone_hits(bits)
+            if pin == "D" and reset_term is not None:
+                hits.discard(reset_term)
             if hits:
                 failures.append(f"{register} ({cell['type']}): {pin} reaches {', '.join(sorted(hits)[:4])}")
 

@@ -1202,9 +1202,11 @@ module whydah_ecc_tb;
 
   // Register-port reset a few ns after the core's first synchronizer stage has taken a SCRATCH write,
   // or, in the last four trials, just after the reg side took the write and before its request level
-  // rises. The held request has no reset, so the core carries the write out as requested, and the first
-  // read after the reset must return it. Idle cycles before each write move the core_clk phase at the
-  // pickup.
+  // rises. The held request has no reset, so the core carries a write that it picked up out as
+  // requested, and the first read after the reset must return it. The request level clears at once
+  // with the reset, so a write that the reg side took but had not yet passed to the core is never
+  // carried out, and SCRATCH keeps its value. Idle cycles before each write move the core_clk phase
+  // at the pickup.
   task automatic reg_reset_pickup();
     real offsets [4] = '{0.5, 2.0, 4.0, 7.0};
     real raise_time;
@@ -1257,9 +1259,10 @@ module whydah_ecc_tb;
       if (trial >= 16) begin
         if (value === pattern) begin
           carried_out++;
-        end else begin
-          report_error($sformatf("reg reset %0.1f ns after the reg side took a write of %08h: SCRATCH read %08h",
-                                 assert_time - raise_time, pattern, value));
+        end
+        if (value !== previous) begin
+          report_error($sformatf("reg reset %0.1f ns after the reg side took a write of %08h: SCRATCH read %08h, not %08h",
+                                 assert_time - raise_time, pattern, value, previous));
         end
       end else if (value !== pattern) begin
         report_error($sformatf("reg reset %0.1f ns after the core picked up a write of %08h: SCRATCH read %08h",
@@ -1276,11 +1279,11 @@ module whydah_ecc_tb;
 
   // Core reset around the edge that serves an access, the third core_clk rising edge after the reg side
   // raised its request level (two synchronizer stages, then the access). A reset that begins on the
-  // falling edge before it holds the access off, and one that begins on the falling edge after it comes
-  // before the next rising edge, so the acknowledge is withheld. Both carry the access out again after
-  // the reset, on the reset state. A reset that begins 1.5 cycles or more after the serving edge must
-  // not repeat the access: a write leaves SCRATCH at its reset value, and a read returns the value from
-  // before the reset.
+  // falling edge before it holds the access off, and one that begins 0.5, 1.5 or 2.5 cycles after it
+  // is asserted at the acknowledging edge three cycles after the serving one, so the acknowledge is
+  // withheld. Each carries the access out again after the reset, on the reset state. A reset that
+  // begins 3.5 cycles or more after the serving edge must not repeat the access: a write leaves
+  // SCRATCH at its reset value, and a read returns the value from before the reset.
   task automatic core_reset_after_service();
     string access;
     real raise_time;
@@ -1301,7 +1304,7 @@ module whydah_ecc_tb;
       cycles = (trial / 2) % 2 == 0 ? 4 : 40;
       delay = trial / 4;
       early = delay == 6;
-      repeated = early || delay == 0;
+      repeated = early || delay <= 2;
       access = write ? "write" : "read";
       previous = 32'h5100_0000 | 32'(trial);
       pattern = 32'h5E00_0000 | 32'(trial);

@@ -156,7 +156,7 @@ through `$FLOW_HOME`.
 
 The test command is `bash .ci/run`. It runs the model's self-test, `signoff run
 signoff/whydah_ecc.toml --only lock,design,bench,coverage` and `--only mutants`, the four-state reset
-run (`scripts/xprop.sh`), the reset-enable check of the flops without reset with its failing copies (`tests/reset_enables_test.sh`), the closure page generator's test (`tests/closure_page_test.sh`), and the
+run (`scripts/xprop.sh`), the reset-enable check of the flops without reset with its failing copies (`tests/reset_enables_test.sh`), the power-up runs with one clock stopped and their failing copies (`tests/powerup_test.sh`), the closure page generator's test (`tests/closure_page_test.sh`), and the
 flow through global placement with signoff's early run and the floorplan check (`.ci/flow.sh`).
 
 | command | what it does |
@@ -173,6 +173,7 @@ flow through global placement with signoff's early run and the floorplan check (
 | `make cell-sources` | placed cells of a database by the step that added them |
 | `make ir-sources` | sign-off's IR feed points at the chip's TopMetal2 straps, from the power grid |
 | `python3 scripts/reset_enables.py` | no enable, synchronous reset, clock-gate enable or data input of a flop without reset reaches asynchronously reset logic (*Whydah-ECC specification*, Resets) |
+| `scripts/powerup.sh [RTL folder] [first seed] [runs]` | power-ups of the register handshake from random starts of its flops without reset, with one clock stopped while its domain is in reset (*Whydah-ECC specification*, Resets) |
 | `make mutant-proofs`, `make mutant-proofs-test` | proofs of three surviving mutants, and their broken variants |
 | `make eco1`, `make eco2`, `make eco-checks` | the ECO layouts on the routed base, and the scan shift, clock leaves and clock report on both |
 | `make eco1-metal`, `make eco1-metal-timing`, `make eco1-metal-checks` | ECO 1 on the base's spare cells in the metal and via layers alone (build/flow/eco1_metal), its extracted timing, and the same three own checks on it |
