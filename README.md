@@ -92,6 +92,13 @@ ROWS_FAILED. With it in the bench, `signoff run signoff/whydah_ecc.toml --only m
 | rtl/sram_dp_256x16.sv:67: u_rowbuf2.b_read_pending_q is never reset | proved with test_mode low (`rowbuf_pending`) |
 | rtl/candidate_select.sv:199: bit 0 of the constant in 'length_q[complete_tag_q] <= 4'(ROW_T)' inverted, in candidate_ok | argued, not proved |
 | rtl/gated_register.sv:38: bit 3 of u_csr_bridge.g_counter[3].u_count.g_leaf[2].leaf_q stuck at 0, which is bit 15 of ROWS_FAILED | caught by the saturation run |
+| rtl/csr_bridge.sv:113: '|taken_q' stuck at 0, in the logic of u_csr_bridge.reg_idle | argued, not proved: the reg side takes the held request again at the two edges after taking it, and the host holds csr_write, csr_addr and csr_wdata until csr_ack (*Whydah-ECC interface*, Register port), so the same values load again |
+
+The power-up change of the register handshake moved the draw in csr_bridge, whose edited lines
+are drawn from again. On that RTL, `signoff run signoff/whydah_ecc.toml --only mutants -j 4` (run
+33, 18.7 minutes) catches 27 of 30 and 18 of 20 (90% and 90%). Its survivors are the
+candidate_select, reg_idle and rowbuf2 rows over all modules, and the col_erasure and
+chien_lanes rows in control logic.
 
 `make mutant-proofs` runs the proofs in `formal/` with SymbiYosys, outside CI. Each applies the
 mutation that signoff names to the RTL as read_slang reads it, using Yosys's `mutate` on the same
