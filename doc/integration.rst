@@ -151,10 +151,10 @@ patch (32 mux2_1, 17 nor4_1, 15 or4_1, 2 nor2b_1, 1 nand2b_1, 1 inv_1 and a tie-
 for the fan-out of phase_two_q. That uses up the four buf_4 of the erasure cluster and the two
 mux2_1 of grid12, and leaves 38 mux2_1, 47 nor4_1, 15 or4_1, 30 a22oi_1 and 2 nor2b_1 in the two
 erasure clusters for a second change there, with every other cluster's standard mix untouched.
-On base 1.1 with the register-port reset change (run 31) the same patch again takes 74 spares, with
-a slightly different mix, but sign-off finds that layout 0.561 ns short of setup at the slow corner
-(run 32): the spare nor2b_1 that takes phase_two_q's place drives its loads about 220 um away. Its
-spare assignment is still to be redone, and until then the metal-only ECO 1 is not signed off.
+On base 1.1 with the register-port reset and power-up changes (run 33) the same patch, proved
+again on the new netlist, takes 74 spares (69 patch cells and 5 buf_4) and changes 275 nets.
+Sign-off passes it (run 33) with setup +0.0025 ns at the slow corner, on a path from many_q
+through the spare nor2b_1 that takes many_q's old loads.
 
 A spare flop that an ECO uses must join a clock leaf and a scan chain. Its clock pin moves from its
 tie to the nearest leaf net of its domain, which then carries at most seven registers (the leaves

@@ -341,3 +341,13 @@ stage does not give.
      - 0 router violations, 0 DRC markers
      - 0.809 (base)
      - 32_record_runs.rst
+   * - 33
+     - base 1.1 with the power-up change of the register handshake from an empty build folder (``make gds``, 8 threads, 105 min), ECO scripts and ECO 1's patch rebuilt; ``--record`` runs: base SIGNOFF PASS, metal-only ECO 1 SIGNOFF PASS; ECO 1 and ECO revision laid out clean (62 and 44 min), not signed off
+     - 50,304 placed (base)
+     - +0.136 (base), +0.0025 (metal-only ECO 1)
+     - 0
+     - +0.218 / +0.066 (base)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 0.807 (base)
+     - 33_power_up_change.rst

@@ -1,18 +1,18 @@
 name,figure,value
 whydah_ecc,bench_set_cycles,7680
-whydah_ecc,cell_area_um2,808956
+whydah_ecc,cell_area_um2,806729
 whydah_ecc,core_area_um2,5.0624e+06
 whydah_ecc,die_area_um2,5.18918e+06
 whydah_ecc,excepted_endpoints,892
 whydah_ecc,exceptions,29
-whydah_ecc,hold_slack_ns,0.050669
+whydah_ecc,hold_slack_ns,0.063828
 whydah_ecc,max_delays_ns,48.68
 whydah_ecc,period_ns,8.68
-whydah_ecc,power_mw,53.6522
-whydah_ecc,setup_slack_ns,0.130988
-whydah_ecc,synth_cells,37738
-whydah_ecc,timed_endpoints,34074
-whydah_ecc,wire_length_um,4.64991e+06
+whydah_ecc,power_mw,53.4119
+whydah_ecc,setup_slack_ns,0.135835
+whydah_ecc,synth_cells,38008
+whydah_ecc,timed_endpoints,34080
+whydah_ecc,wire_length_um,4.58478e+06
 whydah_ecc_eco,bench_set_cycles,7680
 whydah_ecc_eco,cell_area_um2,813018
 whydah_ecc_eco,core_area_um2,5.0624e+06
@@ -42,16 +42,16 @@ whydah_ecc_eco1,synth_cells,38526
 whydah_ecc_eco1,timed_endpoints,34040
 whydah_ecc_eco1,wire_length_um,4.66693e+06
 whydah_ecc_eco1_metal,bench_set_cycles,7680
-whydah_ecc_eco1_metal,cell_area_um2,808956
+whydah_ecc_eco1_metal,cell_area_um2,806729
 whydah_ecc_eco1_metal,core_area_um2,5.0624e+06
 whydah_ecc_eco1_metal,die_area_um2,5.18918e+06
 whydah_ecc_eco1_metal,excepted_endpoints,892
 whydah_ecc_eco1_metal,exceptions,29
-whydah_ecc_eco1_metal,hold_slack_ns,0.055618
+whydah_ecc_eco1_metal,hold_slack_ns,0.063879
 whydah_ecc_eco1_metal,max_delays_ns,48.68
 whydah_ecc_eco1_metal,period_ns,8.68
-whydah_ecc_eco1_metal,power_mw,53.7223
-whydah_ecc_eco1_metal,setup_slack_ns,-0.560542
-whydah_ecc_eco1_metal,synth_cells,38126
-whydah_ecc_eco1_metal,timed_endpoints,34074
-whydah_ecc_eco1_metal,wire_length_um,4.67786e+06
+whydah_ecc_eco1_metal,power_mw,53.4818
+whydah_ecc_eco1_metal,setup_slack_ns,0.002518
+whydah_ecc_eco1_metal,synth_cells,38285
+whydah_ecc_eco1_metal,timed_endpoints,34080
+whydah_ecc_eco1_metal,wire_length_um,4.61428e+06

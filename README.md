@@ -8,7 +8,7 @@ flat block on IHP SG13G2 at 115.2 MHz with 15 SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of base 1.1 (run 31), drawn from its GDS by `scripts/layout_picture.py` (`make
+The routed layout of base 1.1 (run 33), drawn from its GDS by `scripts/layout_picture.py` (`make
 picture`). Release 1.0's layout (run 24) has the same floorplan without the spare cells.
 The data macros stand in two rows in the upper half, with band N above them and band M below, the
 row buffers and reliability and syndrome banks in the two rows below band M, and band S at the
@@ -31,7 +31,7 @@ inputs' content had changed; the last ran the ECO revision's step alone, after i
 run was killed for want of memory. Its databases give the same figures as runs 20 and
 22, and the views it rebuilt equal the committed ones byte for byte. Both revisions pass `signoff
 run --release` on run 24's databases (release 1.0, below). This is one level, so the flat timing
-that signoff reports is the block's own. Release 1.1 adds spare cells, a metal-only ECO 1 and a register port that takes no decision from asynchronously reset logic. It is not signed off yet, and release 1.0.1 stays the release to use (below).
+that signoff reports is the block's own. Release 1.1 adds spare cells, a metal-only ECO 1 and a register port that takes no decision from asynchronously reset logic or from its power-up state. It is not signed off yet, and release 1.0.1 stays the release to use (below).
 
 ## Targets and results
 
@@ -349,71 +349,66 @@ port's reset crossings. The function and every target of the specification are t
   decides its acknowledge three cycles after the access and carries the access out again after
   a reset that met it, and the reg side raises its request two reg_clk edges after taking it
   (*Whydah-ECC specification*, Resets; design review RR-1 and RR-2). `scripts/reset_enables.py`
-  holds the RTL to that rule in CI.
+  holds the RTL to that rule in CI;
+- a register handshake that makes no access and no acknowledge from its power-up state, with
+  either clock stopped while its domain is in reset: the request level that crosses clears at
+  once with the reg reset, and the acknowledge rises only while the core reset is released
+  (design review RR-3 and RR-4). `scripts/powerup.sh` runs 400 power-ups from random starts in
+  CI.
 
 Release 1.1 is not signed off. Release 1.0.1 stays the release to use.
 
-Run 31 built base 1.1 with the reset change from an empty build folder, on the RTL of commit
-b3117ac (runs/31_reset_change.rst). Run 32 made its `--record` run on that database
-(runs/32_record_runs.rst): SIGNOFF PASS whydah_ecc, 30 checks passed, with the figures of the
-table below. They equal those of run 31's record run, which failed gatesim on time-outs, so the
-base's rows of runs/signoff.csv are unchanged. The committed views of the base and of the
-metal-only ECO 1 are this layout's. The metal-only ECO 1 on it is routed clean (0 cells added,
-removed, resized or moved, 0 router violations, 0 antenna nets), but its `--record` run in run 32
-gives SIGNOFF FAIL whydah_ecc_eco1_metal: 30 checks pass and slack fails, with setup -0.561 ns at
-the slow corner on 8 endpoints from phase_two_q through the spare nor2b_1 that the patch uses in
-its place, which drives spares about 220 um away. signoff/pending lists it, and the spare
-assignment is to be redone on this base. That run wrote the metal-only ECO 1's rows of
-runs/signoff.csv.
+Run 33 built base 1.1 with the power-up change from an empty build folder, on the RTL of commit
+955e632, and made the `--record` runs of the base and the metal-only ECO 1 on its databases
+(runs/33_power_up_change.rst). Both pass: SIGNOFF PASS whydah_ecc, 30 checks passed, setup +0.136 ns and hold +0.064 ns, and SIGNOFF
+PASS whydah_ecc_eco1_metal, 31 checks passed, setup +0.0025 ns and hold +0.064 ns; their rows of
+runs/signoff.csv are this layout's. The committed views of the base and of the
+metal-only ECO 1 are this layout's.
 
-This machine runs the benches about 1.9 times slower than the one of runs 27 to 30: the RTL
-saturation run took 297 s of processor time against 160 s, and on the final netlist its
-gate-level copies took 74 to 78 minutes against 39, one minute short of their time-out at patience
-4. The base, ECO 1 and the metal-only ECO 1 now have patience 8 and the ECO revision patience 12,
-which only stretches the time-outs. Here the sign-off runs take about twice as long as in run 30,
-and ECO 1's layout more than four times as long.
+ECO 1's placement layout on this base ended clean (0 router violations, 0 antenna nets) in 62
+minutes (make eco1 at 8 threads); on our own extraction it reads setup +0.046 ns and hold +0.058 ns, and its
+scan shift, clock leaves and clock report pass. It has not been through sign-off. The ECO
+revision's layout on it ended clean in 44 minutes, with +0.059 ns setup on our extraction before
+its last pass; its views are committed and `make eco-checks` passes on both placement ECOs, but it
+has not been through sign-off either. eco/eco1.tcl, eco/eco2.tcl, ECO 1's gate-level patch and the
+metal-only patch are rebuilt on this base's netlist, while the rows of ECO 1 and the ECO
+revision in runs/signoff.csv and views/whydah_ecc_eco_*.lib are still those of run 30's layout
+(commit 413436f).
 
-The placement ECOs on this base are not finished. In run 32 ECO 1's layout ended clean (0 router
-violations, 0 antenna nets, extracted setup +0.049 ns ahead of its last pass) after 256 minutes of
-running, but has not been timed by sign-off, and the ECO revision's layout was still running when
-run 32 ended. eco/eco1.tcl, eco/eco2.tcl and the ECO patches are rebuilt on this base's
-netlists, while the rows of ECO 1 and the ECO revision in runs/signoff.csv and
-views/whydah_ecc_eco_*.lib are still those of the layout before the change.
+Still to do for release 1.1: the `--record` runs of ECO 1 and the ECO revision, then `make signoff` from a clean
+checkout and `make release-runs`. Runs 27 to 30 laid out and signed off base 1.1 before the
+register-port reset changes (run 30: `make signoff` from a clean checkout of commit 413436f,
+SIGNOFF PASS on all four configurations). That layout is superseded and was never released. The
+ECO scripts and patches for it are those of commit 413436f; those for run 31's layout, with the
+first reset change alone, are those of commit 4f2d78a.
 
-Still to do for release 1.1: the metal-only ECO 1's spare assignment and its sign-off, the ECO
-revision's layout with its views and our own checks on both placement ECOs, `--record` runs of
-ECO 1 and the ECO revision, then `make signoff` from a clean checkout and `make release-runs`.
-Runs 27 to 30 laid out and
-signed off base 1.1 before the reset change (run 30: `make signoff` from a clean checkout of commit
-413436f, SIGNOFF PASS on all four configurations). That layout is superseded and was never
-released. The ECO scripts and patches for it are those of commit 413436f.
-
-| target | required | base 1.1 (run 32, `--record`) |
+| target | required | base 1.1 (run 33, `--record`) |
 |---|---|---|
-| core clock setup, slow corner with OCV, routed | no negative slack | +0.131 ns (func), +3.368 ns (shift) |
-| hold, slow / typical / fast, routed | no negative slack | +0.242 / +0.134 / +0.051 ns, both modes |
+| core clock setup, slow corner with OCV, routed | no negative slack | +0.136 ns (func), +1.983 ns (shift) |
+| hold, slow / typical / fast, routed | no negative slack | +0.218 / +0.137 / +0.066 ns (func); +0.064 ns (shift, fast) |
 | throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 |
-| placed standard cells | about 30,000 | 50,283, missed |
-| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,600 |
-| utilization, routed | | 49.2% |
+| placed standard cells | about 30,000 | 50,304, missed |
+| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,852 |
+| utilization, routed | | 49.1% |
 | die outline | 2,790.24 x 1,859.76 um | 5,189,177 um2 (frozen) |
-| core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.899 and 0.527 ns |
-| registers on a clock leaf of csr_bridge and col_decoder | at most 6 | 6 and 6, 16 spare flops on tied clocks |
-| clock-pin slew at the typical corner | at most 150 ps | 123.8 ps |
-| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.152 ns (func), 0.190 ns (shift) |
+| core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.686 and 0.512 ns |
+| registers on a clock leaf of csr_bridge and col_decoder | at most 6 | pass (`scripts/clock_leaves.tcl`), 16 spare flops on tied clocks |
+| clock-pin slew at the typical corner | at most 150 ps | 133.4 ps |
+| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.039 ns (func), 0.185 ns (shift) |
 | detailed-route violations, antennas, DRC, LVS | none, clean | 0, 0, 0 markers, clean |
-| static IR drop, fed at the chip's TopMetal2 crossings | at most 3% | 0.044% |
-| power, workload run | | 53.7 mW at the typical corner |
-| line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 93.3% and 90% |
+| static IR drop, fed at the chip's TopMetal2 crossings | at most 3% | 0.050% |
+| power, workload run | | 53.4 mW at the typical corner |
+| line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 90% and 90% |
 | scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 984 bits each, 16 spare flops off the chains |
 | gate-level simulation of the final netlist | every bench run | 24 of 24, on the synthesized and final netlists from four starts each |
 
 As in release 1.0, the placed count misses about 30,000 because that figure was estimated before the
 RTL, and the 818 spare cells add to it.
 
-The metal-only ECO 1 on this base takes 74 spares (69 patch cells and 5 buf_4) and one spare
-antenna diode 194.6 um from the pin it protects, and changes 295 nets. Its scan shift, clock
-leaves and clock report pass (run 31), and sign-off finds it 0.561 ns short of setup (run 32).
+The metal-only ECO 1 on this base takes 74 spares (69 patch cells and 5 buf_4) and changes 275
+nets, with no cell changed. Its scan shift, clock leaves and clock report pass, and sign-off passes
+it with setup +0.0025 ns at the slow corner, from many_q through the spare nor2b_1 that now drives
+many_q's old loads (run 33). That margin is thin: the spare assignment was not changed.
 
 ## Layout of the repository
 
