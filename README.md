@@ -372,8 +372,7 @@ revision's layout on it ended clean in 44 minutes, with +0.059 ns setup on our e
 its last pass; its views are committed and `make eco-checks` passes on both placement ECOs, but it
 has not been through sign-off either. eco/eco1.tcl, eco/eco2.tcl, ECO 1's gate-level patch and the
 metal-only patch are rebuilt on this base's netlist, while the rows of ECO 1 and the ECO
-revision in runs/signoff.csv and views/whydah_ecc_eco_*.lib are still those of run 30's layout
-(commit 413436f).
+revision in runs/signoff.csv are still those of run 30's layout (commit 413436f).
 
 Still to do for release 1.1: the `--record` runs of ECO 1 and the ECO revision, then `make signoff` from a clean
 checkout and `make release-runs`. Runs 27 to 30 laid out and signed off base 1.1 before the
