@@ -28,19 +28,19 @@ whydah_ecc_eco,synth_cells,38472
 whydah_ecc_eco,timed_endpoints,34136
 whydah_ecc_eco,wire_length_um,4.69652e+06
 whydah_ecc_eco1,bench_set_cycles,7680
-whydah_ecc_eco1,cell_area_um2,810006
+whydah_ecc_eco1,cell_area_um2,811008
 whydah_ecc_eco1,core_area_um2,5.0624e+06
 whydah_ecc_eco1,die_area_um2,5.18918e+06
 whydah_ecc_eco1,excepted_endpoints,892
 whydah_ecc_eco1,exceptions,29
-whydah_ecc_eco1,hold_slack_ns,0.051812
+whydah_ecc_eco1,hold_slack_ns,0.055377
 whydah_ecc_eco1,max_delays_ns,48.68
 whydah_ecc_eco1,period_ns,8.68
-whydah_ecc_eco1,power_mw,53.5342
-whydah_ecc_eco1,setup_slack_ns,0.026724
-whydah_ecc_eco1,synth_cells,38526
-whydah_ecc_eco1,timed_endpoints,34040
-whydah_ecc_eco1,wire_length_um,4.66693e+06
+whydah_ecc_eco1,power_mw,53.5084
+whydah_ecc_eco1,setup_slack_ns,0.045651
+whydah_ecc_eco1,synth_cells,38285
+whydah_ecc_eco1,timed_endpoints,34080
+whydah_ecc_eco1,wire_length_um,4.64445e+06
 whydah_ecc_eco1_metal,bench_set_cycles,7680
 whydah_ecc_eco1_metal,cell_area_um2,806729
 whydah_ecc_eco1_metal,core_area_um2,5.0624e+06
