@@ -14,19 +14,19 @@ whydah_ecc,synth_cells,38008
 whydah_ecc,timed_endpoints,34080
 whydah_ecc,wire_length_um,4.58478e+06
 whydah_ecc_eco,bench_set_cycles,7680
-whydah_ecc_eco,cell_area_um2,813018
+whydah_ecc_eco,cell_area_um2,813826
 whydah_ecc_eco,core_area_um2,5.0624e+06
 whydah_ecc_eco,die_area_um2,5.18918e+06
 whydah_ecc_eco,excepted_endpoints,956
 whydah_ecc_eco,exceptions,29
-whydah_ecc_eco,hold_slack_ns,0.05198
+whydah_ecc_eco,hold_slack_ns,0.057335
 whydah_ecc_eco,max_delays_ns,48.68
 whydah_ecc_eco,period_ns,8.68
-whydah_ecc_eco,power_mw,53.5508
-whydah_ecc_eco,setup_slack_ns,0.168339
-whydah_ecc_eco,synth_cells,38472
-whydah_ecc_eco,timed_endpoints,34136
-whydah_ecc_eco,wire_length_um,4.69652e+06
+whydah_ecc_eco,power_mw,53.5169
+whydah_ecc_eco,setup_slack_ns,0.131718
+whydah_ecc_eco,synth_cells,38423
+whydah_ecc_eco,timed_endpoints,34176
+whydah_ecc_eco,wire_length_um,4.66056e+06
 whydah_ecc_eco1,bench_set_cycles,7680
 whydah_ecc_eco1,cell_area_um2,811008
 whydah_ecc_eco1,core_area_um2,5.0624e+06
