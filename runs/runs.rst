@@ -351,3 +351,13 @@ stage does not give.
      - 0 router violations, 0 DRC markers
      - 0.807 (base)
      - 33_power_up_change.rst
+   * - 34
+     - ``--record`` runs of ECO 1 and the ECO revision on run 33's databases: SIGNOFF PASS both; ``--release`` runs: base SIGNOFF PASS, metal-only ECO 1 SIGNOFF PASS, ECO revision not ended (its mutants waited behind four gate-level copies); closure pages regenerated
+     - 50,304 (base), 50,769 (ECO 1), 50,990 (ECO revision)
+     - +0.136 (base), +0.046 (ECO 1), +0.132 (ECO revision), +0.0025 (metal-only ECO 1)
+     - 0
+     - +0.218 / +0.066 (base), +0.218 / +0.058 (ECO 1), +0.219 / +0.061 (ECO revision)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 0.807 (base), 0.811 (ECO 1), 0.814 (ECO revision)
+     - 34_release_1_1.rst

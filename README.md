@@ -31,40 +31,50 @@ inputs' content had changed; the last ran the ECO revision's step alone, after i
 run was killed for want of memory. Its databases give the same figures as runs 20 and
 22, and the views it rebuilt equal the committed ones byte for byte. Both revisions pass `signoff
 run --release` on run 24's databases (release 1.0, below). This is one level, so the flat timing
-that signoff reports is the block's own. Release 1.1 adds spare cells, a metal-only ECO 1 and a register port that takes no decision from asynchronously reset logic or from its power-up state. It is not signed off yet, and release 1.0.1 stays the release to use (below).
+that signoff reports is the block's own.
+
+Release 1.1 (below) adds spare cells, a metal-only ECO 1 and a register port that takes no
+decision from asynchronously reset logic or from its power-up state. Run 33 built its base and
+three ECO layouts from an empty build folder, and runs 33 and 34 give SIGNOFF PASS on all four
+configurations on those databases. The base and the metal-only ECO 1 pass `signoff run
+--release` (run 34); the ECO revision's release run is still open, so release 1.0.1 stays the
+release to use until it passes.
 
 ## Targets and results
 
-The figures are from run 24, the `make signoff` run from a clean checkout, on the final database
-of each revision: its sign-off runs of signoff/whydah_ecc.toml and signoff/whydah_ecc_eco.toml,
-except where a row names our own script. Runs 20 and 22, which built the same databases stage by
-stage, gave the same figures.
+The figures are those of release 1.1, from the `--record` runs on run 33's databases: the base and
+the metal-only ECO 1 in run 33, ECO 1 and the ECO revision in run 34 (signoff/NAME.toml for each),
+except where a row names our own script, whose figures come from `make own-checks` and `make
+eco-checks` on the same databases in run 33. The `--release` runs of run 34 on the base and the
+metal-only ECO 1 read the same databases and gave the same figures. Release 1.0's figures are under
+Release 1.0 below.
 
-| target | required | base (run 24) | ECO revision (run 24) |
-|---|---|---|---|
-| core clock setup, slow corner with OCV, routed | 8.68 ns, no negative slack | +0.017 ns (func), +3.158 ns (shift) | +0.205 ns (func), +3.575 ns (shift) |
-| hold, slow / typical / fast, routed | no negative slack | func +0.204 / +0.116 / +0.063 ns; shift the same | func +0.196 / +0.112 / +0.061 ns; shift the same |
-| setup at the typical and fast corners | no negative slack | +2.319 and +2.981 ns (func) | +2.316 and +2.979 ns (func) |
-| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 | 7,680 |
-| placed standard cells | about 30,000 | 49,103 (fill aside), missed, from 37,940 synthesized | 49,739 (fill aside), missed, from 38,472 synthesized |
-| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,795 | 34,256 |
-| die outline | 2,790.24 x 1,859.76 um, 5,189,000 to 5,189,400 um2 | 5,189,177 um2 | the same (frozen) |
-| utilization | 46% at the floorplan | 45.8% at the floorplan, 48.9% routed | 49.0% routed |
-| core_clk insertion delay, extracted (`scripts/clock_report.tcl`) | at most 3.0 ns | 2.756 ns | 2.770 ns |
-| core_clk skew over every sink, extracted (`scripts/clock_report.tcl`) | at most 0.6 ns | 0.486 ns | 0.491 ns |
-| registers on a clock leaf of csr_bridge and col_decoder (`scripts/clock_leaves.tcl`) | at most 6 (base), 8 (ECO) | 6 and 6 | 7 and 6 |
-| clock-pin slew at the typical corner | at most 150 ps | 143.0 ps | 141.1 ps |
-| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.105 ns (func), 0.270 ns (shift) | 0.097 ns (func), 0.271 ns (shift) |
-| detailed-route violations, antennas | none | 0, 0 | 0, 0 |
-| DRC, LVS | clean | 0 markers over 862 rules, LVS clean | 0 markers over 862 rules, LVS clean |
-| static IR drop per rail, fed at the chip's TopMetal2 crossings | at most 3% | VDD 0.049%, VSS 0.058% | VDD 0.049%, VSS 0.058% |
-| power, workload run | | 53.4 mW at the typical corner (clock 12.4 mW, SRAMs 22.1 mW) | 53.5 mW at the typical corner |
-| electrical (slew, capacitance, fan-out) | Liberty limits | pass; the largest SRAM DOUT load 9.3 fF of 64 | pass; the largest SRAM DOUT load 9.3 fF of 64 |
-| line and branch coverage | 90% | 99.1% and 98.1% | 99.1% and 98.1% |
-| mutants caught, all modules and control | 85% and 70% | 90% and 90% | 90% and 90% |
-| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 983 bits each | 8 chains, 994 bits each |
-| gate-level simulation of the final netlist | every bench run | 22 of 22 | 24 of 24 |
-| existing cells moved by the ECOs, frozen tree, outline and pins | at most 300; kept | | 17 moved; clock tree, outline, pins and pin order unchanged |
+| target | required | base | ECO 1 | ECO revision | metal-only ECO 1 |
+|---|---|---|---|---|---|
+| core clock setup, slow corner with OCV, routed | 8.68 ns, no negative slack | +0.136 ns (func), +1.983 ns (shift) | +0.046 ns, +1.983 ns | +0.132 ns, +1.363 ns | +0.0025 ns, +1.983 ns |
+| hold, func slow / typical / fast; shift fast, routed | no negative slack | +0.218 / +0.137 / +0.066 ns; +0.064 ns | +0.218 / +0.134 / +0.058 ns; +0.055 ns | +0.219 / +0.138 / +0.061 ns; +0.057 ns | +0.218 / +0.137 / +0.066 ns; +0.064 ns |
+| setup at the typical and fast corners (func) | no negative slack | +2.343 and +2.990 ns | +2.340 and +2.988 ns | +2.338 and +2.987 ns | +2.343 and +2.990 ns |
+| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 | 7,680 | 7,680 | 7,680 |
+| placed standard cells | about 30,000 | 50,304, missed | 50,769, missed | 50,990, missed | 50,304, missed |
+| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,852 | 34,129 | 34,209 | 34,129 (ECO 1's netlist) |
+| die outline | 2,790.24 x 1,859.76 um, 5,189,000 to 5,189,400 um2 | 5,189,177 um2 | the same (frozen) | the same (frozen) | the same (frozen) |
+| utilization, routed | | 49.1% | 49.2% | 49.3% | 49.1% |
+| core_clk insertion delay and skew over every sink, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.686 and 0.512 ns | 2.700 and 0.526 ns | 2.695 and 0.517 ns | 2.687 and 0.512 ns |
+| registers on a clock leaf of csr_bridge and col_decoder (`scripts/clock_leaves.tcl`) | at most 6 (base), 8 (ECO) | 6 and 6 | 6 and 6 | 7 and 6 | 6 and 6 |
+| clock-pin slew at the typical corner | at most 150 ps | 133.4 ps | 132.8 ps | 132.8 ps | 133.4 ps |
+| port skew at port registers, slow corner | 0.5 ns (func), 1.2 ns (shift) | 0.039 and 0.185 ns | 0.042 and 0.189 ns | 0.039 and 0.188 ns | 0.040 and 0.186 ns |
+| detailed-route violations, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| DRC, LVS | clean | 0 markers over 862 rules, LVS clean | the same | the same | the same |
+| static IR drop per rail, fed at the chip's TopMetal2 crossings | at most 3% | VDD 0.043%, VSS 0.050% | VDD 0.043%, VSS 0.050% | VDD 0.043%, VSS 0.050% | VDD 0.043%, VSS 0.050% |
+| power, workload run, typical corner | | 53.4 mW (clock 12.5 mW, SRAMs 22.1 mW) | 53.5 mW | 53.5 mW | 53.5 mW |
+| electrical (slew, capacitance, fan-out) | Liberty limits | pass | pass | pass | pass |
+| line and branch coverage | 90% | 99.1% and 98.1% | 99.1% and 98.1% | 99.1% and 98.2% | 99.1% and 98.1% |
+| mutants caught, all modules and control | 85% and 70% | 90% and 90% | 90% and 90% | 90% and 90% | 90% and 90% |
+| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 984 bits each | 8 chains, 984 bits each | 8 chains, 997 bits each | 8 chains, 984 bits each |
+| gate-level simulation of the final netlist | every bench run | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| registers proved equal to the RTL | all | 5,048 | 5,048 | 5,067 | 5,048 (ECO 1's RTL) |
+| existing cells changed by the ECO; frozen tree, outline and pins | at most 300 moved; kept | | 600 added, 138 removed, 14 resized, 8 moved; kept | 1,017 added, 350 removed, 24 resized, 14 moved; kept (16 added flops listed) | none added, removed, resized or moved; placement and base layers kept |
+| sign-off | SIGNOFF PASS | 30 passed (run 33); `--release` 31 passed (run 34) | 30 passed (run 34) | 31 passed (run 34); `--release` not ended | 31 passed (run 33); `--release` 32 passed (run 34) |
 
 The placed counts miss the requirements' figure of about 30,000 because that figure was estimated
 before the RTL, while the frozen RTL synthesizes to about 34,000 to 39,000 cells and the flow adds
@@ -74,9 +84,9 @@ about 50,000 placed cells from run 14's cells by unit and by source: 38,937 from
 1,236 SRAM hold delays and 330 antenna diodes added by the flow (`make cell-sources`).
 
 The runs are described in `runs/runs.rst`. The closure summary of each revision, doc/closure.rst,
-was written by `scripts/closure_page.py` from run 24: the release runs of the base and the ECO
-revision, ECO 1's sign-off run in `make signoff` (commit 51b93f7, so its IR drop is fed over the
-pin shapes), and the own checks on the same databases.
+was written by `scripts/closure_page.py` from run 34: the release runs of the base and the
+metal-only ECO 1, the `--record` runs of ECO 1 and the ECO revision, and the own checks of run 33
+on the same databases.
 
 Signoff's mutants check left five survivors on the frozen RTL (run 14, and the same five in a
 later `--only mutants` run on that RTL). Three are proved to change no output, one is argued and not
@@ -207,13 +217,13 @@ once on a deliberately broken input and failed there.
 | model self-test | `python3 model/selftest.py` | 18 of 18 | a wrong GF(256) product, the old metric rule, plain pattern order, the locator's degree in place of L |
 | four-state reset run (Icarus) | `bash scripts/xprop.sh` | pass, 1,482 beats, no unknown control output | a copy of the top with u_axis_out's reset tied high |
 | floorplan and scan targets, utilization at the floorplan | `make check-floorplan` | pass on run 14 (46.0%) | `make check-floorplan-test`: u_data0 turned to R0 |
-| scan shift through every chain of the final netlist | `make scan-shift-test SCAN_DB=build/flow/6_final.odb` | pass on run 24 (as on run 20), 8 chains, 983 bits each | a cut SCD pin, a scan enable held low (both in the same target) |
-| core_clk insertion delay and skew over every sink | `make clock-report-cts`, `make clock-report` | pass on run 24 (as on run 20): 2.756 ns, 0.486 ns (run 18: 2.891 ns, 0.714 ns, which failed) | the tree of run 07 (3.23 ns and 1.46 ns) |
-| registers on a clock leaf of csr_bridge and col_decoder, at most six | `make clock-leaves` | pass on run 24 (as on run 20), at most 6 (run 14: 20 leaves of col_decoder carried 7) | run 14 itself; with `MAX_LEAF_SINKS=7` it passes |
-| hand-off views: LEF layers, arcs of every port, clock-to-output within the insertion delay and slower at slow, port budgets through the views in a chip-style wrapper in both modes | `make views-check` | pass on run 24 (as on run 20), worst port slack 1.799 ns setup (slow) and 0.144 ns hold (fast); ECO revision 1.797 ns and 0.144 ns | `make views-check-test`: the slow and fast Liberty swapped |
+| scan shift through every chain of the final netlist | `make scan-shift-test SCAN_DB=build/flow/6_final.odb` | pass on run 33, 8 chains, 984 bits each (997 on the ECO revision) | a cut SCD pin, a scan enable held low (both in the same target) |
+| core_clk insertion delay and skew over every sink | `make clock-report-cts`, `make clock-report` | pass on run 33: 2.686 ns, 0.512 ns (run 18: 2.891 ns, 0.714 ns, which failed) | the tree of run 07 (3.23 ns and 1.46 ns) |
+| registers on a clock leaf of csr_bridge and col_decoder, at most six | `make clock-leaves` | pass on run 33, at most 6 (run 14: 20 leaves of col_decoder carried 7) | run 14 itself; with `MAX_LEAF_SINKS=7` it passes |
+| hand-off views: LEF layers, arcs of every port, clock-to-output within the insertion delay and slower at slow, port budgets through the views in a chip-style wrapper in both modes | `make views-check` | pass on run 33, worst port slack 1.947 ns setup (slow) and 0.147 ns hold (fast); ECO revision 1.940 ns and 0.147 ns, metal-only ECO 1 1.946 ns and 0.147 ns | `make views-check-test`: the slow and fast Liberty swapped |
 | row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | holds in every run | a tightened limit on the unit bench |
 | three surviving mutants change no output | `make mutant-proofs` | 3 of 3 pass | `make mutant-proofs-test`: three broken variants, each a counterexample |
-| closure page from sign-off reports | `make closure-page` | written from run 24 (the script called directly, with the release runs' reports) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check, a metal-only ECO's report without its count of resized cells |
+| closure page from sign-off reports | `make closure-page` | written from run 34 (two release runs' and two record runs' reports) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check, a metal-only ECO's report without its count of resized cells |
 
 `make own-checks` runs the four-state run, the scan shift, the clock report, the leaf count and
 the view check on the final database, and keeps their logs in build/flow/reports/own. The utilization of any database is reported by `make utilization UTIL_DB=...`.
@@ -223,29 +233,29 @@ the view check on the final database, and keeps their logs in build/flow/reports
 The ECO revision (whydah_ecc_eco) is the frozen sources with two patches, `eco/eco1.patch` (an
 erasure rule that also erases unflagged symbols of reliability 0 or 1) and `eco/eco2.patch` (the
 row-pattern counter ROWS_PATTERN at 0x0B). `make eco1-src` and `make eco2-src` apply them to copies
-in build/, and signoff judges the copies with the block's limits. The bench, coverage and mutant
-figures below come from the full sign-off runs of run 24 on each configuration (the same as run
-22's).
+in build/, and signoff judges the copies with the block's limits. The bench, coverage, mutant and
+gate-level figures below come from the `--record` runs of run 34 on each configuration.
 
-| configuration | bench runs | line and branch coverage | mutants caught, all modules and control |
-|---|---|---|---|
-| signoff/whydah_ecc_eco1.toml (ECO 1) | 11 of 11 pass | 99.1% and 98.1% | 90% and 90% |
-| signoff/whydah_ecc_eco.toml (ECO 1 and 2) | 12 of 12 pass | 99.1% and 98.1% | 90% and 90% |
+| configuration | bench runs | line and branch coverage | mutants caught, all modules and control | gate-level items |
+|---|---|---|---|---|
+| signoff/whydah_ecc_eco1.toml (ECO 1) | 12 of 12 pass | 99.1% and 98.1% | 27 of 30 and 18 of 20 (90% and 90%) | 24 of 24 |
+| signoff/whydah_ecc_eco.toml (ECO 1 and 2) | 12 of 12 pass | 99.1% and 98.2% | 27 of 30 and 18 of 20 (90% and 90%) | 24 of 24 |
 
-No mutant of either draw falls in the changed logic. The new tests were seen to fail on the base
+No mutant of either draw in run 34 falls in the lines that the patches change. The survivors are
+those of the base (candidate_select, reg_idle and rowbuf2 over all modules; col_erasure's limit
+and chien_lanes' tag in control logic). The new tests were seen to fail on the base
 RTL, on ECO 1 alone for the counter, and on copies with the phase-two mask changed, the counter's
 event left out of the clock enable, or an increment or a clear lost when it meets a read.
 
-The saturation run joined the bench after run 24, so ECO 1's bench now has 12 runs and passes 16
-of 16 items (`signoff run signoff/whydah_ecc_eco1.toml --only design,bench`). The ECO revision's
+ECO 1's bench has 12 runs, the saturation run among them, and passes 16 of 16 items. The ECO revision's
 bench would have 13, one more than signoff allows, so there the row_pattern run takes the saturation
 run's place. After its own checks it sends a set of 16 rows decided by a test pattern and 16 failed
 rows 4,097 times, and ROWS_PATTERN and ROWS_FAILED must both read 0xFFFF. It takes 299 s on the ECO
 revision's RTL (table above), and the ECO revision's bench passes 16 of 16 items. A copy whose
-ROWS_PATTERN never saturates read 16 against 65,535 there and failed. `signoff run
-signoff/whydah_ecc_eco.toml --only mutants -j 2` catches 28 of 30 and 18 of 20, with bit 15 of
-ROWS_FAILED caught by the row_pattern run, and took 45.3 minutes. Gate-level simulation and
-coverage of the ECO configurations, and mutants of ECO 1, have not been run with these runs.
+ROWS_PATTERN never saturates read 16 against 65,535 there and failed. Bit 15 of ROWS_FAILED is
+caught by the row_pattern run. In the ECO revision's record run of run 34 the mutants check took
+105 minutes and gate-level simulation 160 minutes, most of it in the four row_pattern copies on the
+final netlist.
 
 `make eco1` and `make eco2` implement each ECO on the routed database of the revision before it
 by script (eco/eco1.tcl and eco/eco2.tcl, written by eco/eco_cone.py from the synthesized
@@ -254,24 +264,15 @@ repair on estimated wires and an incremental route (`6_1_edit.odb`), then a timi
 extracted result and a second reroute (`6_final.odb`). In the edit session the new nets, and the
 kept nets whose pins the edits changed, are timed on placement estimates, repaired to a slew of
 0.8 ns and buffered for setup while every other net is held. `make eco-checks` runs the scan
-shift, the clock-leaf count (at most 8) and the clock report on both results. Run 24 took both
-ECOs through this on its base's final database, with the same figures as run 22 on run 20's:
-
-| figure | ECO 1 (whydah_ecc_eco1) | ECO revision (whydah_ecc_eco) |
-|---|---|---|
-| setup, func at slow | +0.109 ns | +0.205 ns |
-| hold, fast corner, both modes | +0.062 ns | +0.061 ns |
-| electrical, routing, antennas | pass, 0, 0 | pass, 0, 0 |
-| frozen clock tree, outline, pins, pin order | pass | pass (16 added flops listed) |
-| equivalence with the ECO's RTL | pass, 5,165 registers | pass, 5,181 registers |
-| existing cells moved (at most 300) | 13 | 17 |
-| DRC, LVS, IR drop VDD / VSS, fed at the chip's TopMetal2 crossings | 0 markers, clean, 0.049% / 0.058% | 0 markers, clean, 0.049% / 0.058% |
-| scan shift, largest clock leaf, insertion / skew | pass (983 bits), 6, 2.761 / 0.488 ns | pass (994 bits), 7, 2.770 / 0.491 ns |
-| sign-off verdict | SIGNOFF PASS whydah_ecc_eco1 in `make signoff` | SIGNOFF PASS whydah_ecc_eco in `make signoff` and with `--release` |
+shift, the clock-leaf count (at most 8) and the clock report on both results. Run 33 took both
+ECOs through this on base 1.1's final database (62 and 44 minutes at 8 threads), and run 34 signed
+them off; their figures are in the targets table above. ECO 1 adds 600 cells, removes 138,
+resizes 14 and moves 8 existing ones; the ECO revision, counted from the base, adds 1,017,
+removes 350, resizes 24 and moves 14.
 
 ECO 1 changes only col_erasure's phase-two mask and adds no register. ECO 2 adds the 16 flops of
 ROWS_PATTERN on leaves of the status counters, which the frozen tree keeps, and they join the
-existing scan chains (994 bits the longest). The first ECO 2 layouts missed setup because the edit
+existing scan chains (997 bits each on base 1.1). The first ECO 2 layouts missed setup because the edit
 session read the old extracted wires of nets that the edits had given new loads (runs 19 and 21).
 
 ## Release 1.0
@@ -299,8 +300,39 @@ drop over each rail's whole TopMetal1 pin shapes (VDD 0.048%, VSS 0.057%). Commi
 the base's feed at the chip's TopMetal2 crossings; the ECO revision's step of `make signoff` and its
 release run ran on that, and ECO 1's IR drop with that feed comes from `signoff run
 signoff/whydah_ecc_eco1.toml --only ir` (VDD 0.049%, VSS 0.058%). Our own checks passed on each
-database as listed above, and the views that run 24 rebuilt equal the committed ones, from which the
+database (the table below), and the views that run 24 rebuilt equal the committed ones, from which the
 chip integration notes take their figures (run 20's, the same files).
+
+Release 1.0's figures are from run 24, the `make signoff` run from a clean checkout, on the final database
+of each revision: its sign-off runs of signoff/whydah_ecc.toml and signoff/whydah_ecc_eco.toml,
+except where a row names our own script. Runs 20 and 22, which built the same databases stage by
+stage, gave the same figures.
+
+| target | required | base (run 24) | ECO revision (run 24) |
+|---|---|---|---|
+| core clock setup, slow corner with OCV, routed | 8.68 ns, no negative slack | +0.017 ns (func), +3.158 ns (shift) | +0.205 ns (func), +3.575 ns (shift) |
+| hold, slow / typical / fast, routed | no negative slack | func +0.204 / +0.116 / +0.063 ns; shift the same | func +0.196 / +0.112 / +0.061 ns; shift the same |
+| setup at the typical and fast corners | no negative slack | +2.319 and +2.981 ns (func) | +2.316 and +2.979 ns (func) |
+| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 | 7,680 |
+| placed standard cells | about 30,000 | 49,103 (fill aside), missed, from 37,940 synthesized | 49,739 (fill aside), missed, from 38,472 synthesized |
+| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,795 | 34,256 |
+| die outline | 2,790.24 x 1,859.76 um, 5,189,000 to 5,189,400 um2 | 5,189,177 um2 | the same (frozen) |
+| utilization | 46% at the floorplan | 45.8% at the floorplan, 48.9% routed | 49.0% routed |
+| core_clk insertion delay, extracted (`scripts/clock_report.tcl`) | at most 3.0 ns | 2.756 ns | 2.770 ns |
+| core_clk skew over every sink, extracted (`scripts/clock_report.tcl`) | at most 0.6 ns | 0.486 ns | 0.491 ns |
+| registers on a clock leaf of csr_bridge and col_decoder (`scripts/clock_leaves.tcl`) | at most 6 (base), 8 (ECO) | 6 and 6 | 7 and 6 |
+| clock-pin slew at the typical corner | at most 150 ps | 143.0 ps | 141.1 ps |
+| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.105 ns (func), 0.270 ns (shift) | 0.097 ns (func), 0.271 ns (shift) |
+| detailed-route violations, antennas | none | 0, 0 | 0, 0 |
+| DRC, LVS | clean | 0 markers over 862 rules, LVS clean | 0 markers over 862 rules, LVS clean |
+| static IR drop per rail, fed at the chip's TopMetal2 crossings | at most 3% | VDD 0.049%, VSS 0.058% | VDD 0.049%, VSS 0.058% |
+| power, workload run | | 53.4 mW at the typical corner (clock 12.4 mW, SRAMs 22.1 mW) | 53.5 mW at the typical corner |
+| electrical (slew, capacitance, fan-out) | Liberty limits | pass; the largest SRAM DOUT load 9.3 fF of 64 | pass; the largest SRAM DOUT load 9.3 fF of 64 |
+| line and branch coverage | 90% | 99.1% and 98.1% | 99.1% and 98.1% |
+| mutants caught, all modules and control | 85% and 70% | 90% and 90% | 90% and 90% |
+| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 983 bits each | 8 chains, 994 bits each |
+| gate-level simulation of the final netlist | every bench run | 22 of 22 | 24 of 24 |
+| existing cells moved by the ECOs, frozen tree, outline and pins | at most 300; kept | | 17 moved; clock tree, outline, pins and pin order unchanged |
 
 To rebuild release 1.0, check out commit 8fcf43b and run `make signoff` with an empty build folder.
 On a machine other than the one that built its views, the base's step then fails `rebuilt` on the
@@ -328,7 +360,7 @@ The LEFs and every figure are unchanged; only the order of groups in the four Li
 moved. To rebuild release 1.0.1, check out its commit and run `make signoff` with an empty build
 folder.
 
-## Release 1.1, in progress
+## Release 1.1, signed off
 
 Release 1.1 gives the base spare cells, so that a later functional change can be made in the
 metal and via layers alone, shows on them that ECO 1 can be made that way, and mends the register
@@ -356,58 +388,48 @@ port's reset crossings. The function and every target of the specification are t
   (design review RR-3 and RR-4). `scripts/powerup.sh` runs 400 power-ups from random starts in
   CI.
 
-Release 1.1 is not signed off. Release 1.0.1 stays the release to use.
+Release 1.1 is signed off: all four configurations give SIGNOFF PASS on run 33's databases, with
+the sources, views, ECO scripts and patches of commit 2f89721 and this layout's rows of
+runs/signoff.csv. The base and the metal-only ECO 1 also pass `signoff run --release`. The ECO
+revision's `--release` run was started in run 34 and had not ended when this section was written:
+its four gate-level row_pattern copies held all four of its workers, so its mutants waited behind
+them. Release 1.1 is declared, with its commit, once that run passes; until then release 1.0.1
+stays the release to use. The databases are those of run 33, built from an empty build folder
+on a new machine (`make gds`, then `make eco1 eco2` and `make eco1-metal`). The input stamps of
+every stage in that build folder carry the sha256 of the committed file for all 110 sources that
+they list.
 
-Run 33 built base 1.1 with the power-up change from an empty build folder, on the RTL of commit
-955e632, and made the `--record` runs of the base and the metal-only ECO 1 on its databases
-(runs/33_power_up_change.rst). Both pass: SIGNOFF PASS whydah_ecc, 30 checks passed, setup +0.136 ns and hold +0.064 ns, and SIGNOFF
-PASS whydah_ecc_eco1_metal, 31 checks passed, setup +0.0025 ns and hold +0.064 ns; their rows of
-runs/signoff.csv are this layout's. The committed views of the base and of the
-metal-only ECO 1 are this layout's.
-
-ECO 1's placement layout on this base ended clean (0 router violations, 0 antenna nets) in 62
-minutes (make eco1 at 8 threads); on our own extraction it reads setup +0.046 ns and hold +0.058 ns, and its
-scan shift, clock leaves and clock report pass. It has not been through sign-off. The ECO
-revision's layout on it ended clean in 44 minutes, with +0.059 ns setup on our extraction before
-its last pass; its views are committed and `make eco-checks` passes on both placement ECOs, but it
-has not been through sign-off either. eco/eco1.tcl, eco/eco2.tcl, ECO 1's gate-level patch and the
-metal-only patch are rebuilt on this base's netlist, while the rows of ECO 1 and the ECO
-revision in runs/signoff.csv are still those of run 30's layout (commit 413436f).
-
-Still to do for release 1.1: the `--record` runs of ECO 1 and the ECO revision, then `make signoff` from a clean
-checkout and `make release-runs`. Runs 27 to 30 laid out and signed off base 1.1 before the
-register-port reset changes (run 30: `make signoff` from a clean checkout of commit 413436f,
-SIGNOFF PASS on all four configurations). That layout is superseded and was never released. The
-ECO scripts and patches for it are those of commit 413436f; those for run 31's layout, with the
-first reset change alone, are those of commit 4f2d78a.
-
-| target | required | base 1.1 (run 33, `--record`) |
+| revision | final database | sign-off runs on it |
 |---|---|---|
-| core clock setup, slow corner with OCV, routed | no negative slack | +0.136 ns (func), +1.983 ns (shift) |
-| hold, slow / typical / fast, routed | no negative slack | +0.218 / +0.137 / +0.066 ns (func); +0.064 ns (shift, fast) |
-| throughput (bench_set_cycles) | at most 7,680 cycles a set | 7,680 |
-| placed standard cells | about 30,000 | 50,304, missed |
-| synthesized cells, buffers and ties aside | at most 45,000 (1.5 x cells = 30,000) | 33,852 |
-| utilization, routed | | 49.1% |
-| die outline | 2,790.24 x 1,859.76 um | 5,189,177 um2 (frozen) |
-| core_clk insertion delay and skew, extracted (`scripts/clock_report.tcl`) | at most 3.0 and 0.6 ns | 2.686 and 0.512 ns |
-| registers on a clock leaf of csr_bridge and col_decoder | at most 6 | pass (`scripts/clock_leaves.tcl`), 16 spare flops on tied clocks |
-| clock-pin slew at the typical corner | at most 150 ps | 133.4 ps |
-| port skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.039 ns (func), 0.185 ns (shift) |
-| detailed-route violations, antennas, DRC, LVS | none, clean | 0, 0, 0 markers, clean |
-| static IR drop, fed at the chip's TopMetal2 crossings | at most 3% | 0.050% |
-| power, workload run | | 53.4 mW at the typical corner |
-| line and branch coverage, mutants caught (all and control) | 90%, 85% and 70% | 99.1% and 98.1%, 90% and 90% |
-| scan shift through every chain (`scripts/scan_shift.sh`) | every bit | 8 chains, 984 bits each, 16 spare flops off the chains |
-| gate-level simulation of the final netlist | every bench run | 24 of 24, on the synthesized and final netlists from four starts each |
+| base, whydah_ecc | run 33, `build/flow/6_final.odb` | `--record`: SIGNOFF PASS, 30 passed (run 33); `--release`: SIGNOFF PASS, 31 passed (run 34) |
+| ECO 1, whydah_ecc_eco1 (not handed off) | run 33, `build/flow/eco1/6_final.odb` | `--record`: SIGNOFF PASS, 30 passed (run 34) |
+| ECO revision, whydah_ecc_eco | run 33, `build/flow/eco2/6_final.odb` | `--record`: SIGNOFF PASS, 31 passed (run 34); `--release`: started in run 34, not ended |
+| metal-only ECO 1, whydah_ecc_eco1_metal | run 33, `build/flow/eco1_metal/6_final.odb` | `--record`: SIGNOFF PASS, 31 passed (run 33); `--release`: SIGNOFF PASS, 32 passed (run 34) |
 
-As in release 1.0, the placed count misses about 30,000 because that figure was estimated before the
-RTL, and the 818 spare cells add to it.
+Each release run that ended compared its figures with this layout's rows of runs/signoff.csv,
+which the `--record` runs wrote, and every figure was equal. The release runs leave the kit's extra DRC rules out at this size; the
+record runs ran them (862 rules, 0 markers on every revision). Density was not checked. The
+targets table above gives every revision's figures, and doc/closure.rst their margins.
 
-The metal-only ECO 1 on this base takes 74 spares (69 patch cells and 5 buf_4) and changes 275
-nets, with no cell changed. Its scan shift, clock leaves and clock report pass, and sign-off passes
-it with setup +0.0025 ns at the slow corner, from many_q through the spare nor2b_1 that now drives
-many_q's old loads (run 33). That margin is thin: the spare assignment was not changed.
+`make signoff` from a clean checkout was not run on this commit. Run 30 ran it on commit 413436f
+(4 h 56 min, SIGNOFF PASS on all four configurations), and run 29 showed that a rebuild from an
+empty build folder gives every revision's final DEF equal byte for byte, and GDS files that differ
+only in their dates. To rebuild release 1.1, check out
+its commit and run `make signoff` with an empty build folder, then `make release-runs`.
+
+The metal-only ECO 1 takes 74 spares (69 patch cells and 5 buf_4) and changes 275 nets, with no
+cell changed. It meets setup by 2.5 ps at the slow corner, from many_q through the spare nor2b_1
+that now drives many_q's old loads (run 33). That margin is thin: the spare assignment was not
+changed.
+
+Runs 27 to 30 laid out and signed off base 1.1 before the register-port reset changes (run 30:
+`make signoff` from a clean checkout of commit 413436f, SIGNOFF PASS on all four configurations).
+That layout is superseded and was never released. The ECO scripts and patches for it are those of
+commit 413436f; those for run 31's layout, with the first reset change alone, are those of commit
+4f2d78a. Neither runs in the build or in CI.
+
+As in release 1.0, the placed count misses about 30,000 because that figure was estimated before
+the RTL, and the 818 spare cells add to it.
 
 ## Layout of the repository
 
