@@ -110,27 +110,25 @@ revision's record run, with the load at about 15 cores.
      - 24 of 24, 74 minutes
      - 24 of 24, 87 minutes
 
-The ECO revision's release run had passed 28 checks by 22:37, the last of them IR drop, DRC and
-LVS, when this record was written at about 00:40, and had not ended. Its gate-level check had
-started the four row_pattern copies on the final netlist, which took about 100 minutes each in
-its record run, and they held all four of the run's workers (``-j 4``), so its mutants check,
-which had run 9 mutants by 22:55, waited behind them. The session's landing time came first, so
-the ECO revision has no ``--release`` result in this run. Its ``--record`` run passed every check
-that the release run repeats. Running it at 6 workers or more, or alone, avoids the wait.
+The ECO revision's release run ended at 00:48 (159 minutes): SIGNOFF PASS whydah_ecc_eco, 32
+passed; not applicable: levels, faults. Its record check passed, every figure equal to the recorded
+one; DRC ran 590 rules with 0 markers, and gate-level simulation passed 24 of 24 items in 143
+minutes. Its four row_pattern copies on the final netlist held all four of its workers (``-j 4``),
+so its mutants check (27 of 30 and 18 of 20), which had run 9 mutants by 22:55, waited behind them
+for about an hour and a half; running it at 6 workers or more avoids the wait.
 
 Each release run printed that the kit's extra rules were not run (a release of over 10,000
 cells) and that density was not checked; the record runs ran the 862 rules with 0 markers. The
-figures of both release runs equal those of the record runs on the same databases, so the
+figures of the three release runs equal those of the record runs on the same databases, so the
 README's targets table holds for them.
 
 Closure pages
 -------------
 
-``scripts/closure_page.py`` wrote doc/closure.rst with ``--run "run 34" --commit 2f89721`` from
-the release runs' reports of the base and the metal-only ECO 1, the record runs' reports of ECO 1
-and the ECO revision (``make closure-page`` takes the ECO revision's from the same folder as the
-base's, so the script was called directly), and run 33's own-check logs of each database. The
-record runs started on commit c9d4242, which differs from 2f89721 only in runs/signoff.csv.
+``make closure-page RUN="run 34" CLOSURE_REPORTS=build/release CLOSURE_SIGNOFF=build/record
+CLOSURE_COMMIT=2f89721`` wrote doc/closure.rst from the three release runs' reports, ECO 1's record
+run and run 33's own-check logs of each database. ECO 1's record run started on commit c9d4242,
+which differs from 2f89721 only in runs/signoff.csv.
 
 Not done in this run: ``make signoff`` from a clean checkout of the release commit (about five
 hours on this machine, more than was left of the session after the record and release runs).

@@ -36,17 +36,16 @@ that signoff reports is the block's own.
 Release 1.1 (below) adds spare cells, a metal-only ECO 1 and a register port that takes no
 decision from asynchronously reset logic or from its power-up state. Run 33 built its base and
 three ECO layouts from an empty build folder, and runs 33 and 34 give SIGNOFF PASS on all four
-configurations on those databases. The base and the metal-only ECO 1 pass `signoff run
---release` (run 34); the ECO revision's release run is still open, so release 1.0.1 stays the
-release to use until it passes.
+configurations on those databases, and its three hand-off revisions pass `signoff run
+--release` (run 34). It is the release to use.
 
 ## Targets and results
 
 The figures are those of release 1.1, from the `--record` runs on run 33's databases: the base and
 the metal-only ECO 1 in run 33, ECO 1 and the ECO revision in run 34 (signoff/NAME.toml for each),
 except where a row names our own script, whose figures come from `make own-checks` and `make
-eco-checks` on the same databases in run 33. The `--release` runs of run 34 on the base and the
-metal-only ECO 1 read the same databases and gave the same figures. Release 1.0's figures are under
+eco-checks` on the same databases in run 33. The `--release` runs of run 34 on the base, the ECO
+revision and the metal-only ECO 1 read the same databases and gave the same figures. Release 1.0's figures are under
 Release 1.0 below.
 
 | target | required | base | ECO 1 | ECO revision | metal-only ECO 1 |
@@ -74,7 +73,7 @@ Release 1.0 below.
 | gate-level simulation of the final netlist | every bench run | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | registers proved equal to the RTL | all | 5,048 | 5,048 | 5,067 | 5,048 (ECO 1's RTL) |
 | existing cells changed by the ECO; frozen tree, outline and pins | at most 300 moved; kept | | 600 added, 138 removed, 14 resized, 8 moved; kept | 1,017 added, 350 removed, 24 resized, 14 moved; kept (16 added flops listed) | none added, removed, resized or moved; placement and base layers kept |
-| sign-off | SIGNOFF PASS | 30 passed (run 33); `--release` 31 passed (run 34) | 30 passed (run 34) | 31 passed (run 34); `--release` not ended | 31 passed (run 33); `--release` 32 passed (run 34) |
+| sign-off | SIGNOFF PASS | 30 passed (run 33); `--release` 31 passed (run 34) | 30 passed (run 34) | 31 passed (run 34); `--release` 32 passed (run 34) | 31 passed (run 33); `--release` 32 passed (run 34) |
 
 The placed counts miss the requirements' figure of about 30,000 because that figure was estimated
 before the RTL, while the frozen RTL synthesizes to about 34,000 to 39,000 cells and the flow adds
@@ -84,9 +83,9 @@ about 50,000 placed cells from run 14's cells by unit and by source: 38,937 from
 1,236 SRAM hold delays and 330 antenna diodes added by the flow (`make cell-sources`).
 
 The runs are described in `runs/runs.rst`. The closure summary of each revision, doc/closure.rst,
-was written by `scripts/closure_page.py` from run 34: the release runs of the base and the
-metal-only ECO 1, the `--record` runs of ECO 1 and the ECO revision, and the own checks of run 33
-on the same databases.
+was written by `scripts/closure_page.py` (`make closure-page`) from run 34: the release runs of
+the base, the ECO revision and the metal-only ECO 1, ECO 1's `--record` run, and the own checks of
+run 33 on the same databases.
 
 Signoff's mutants check left five survivors on the frozen RTL (run 14, and the same five in a
 later `--only mutants` run on that RTL). Three are proved to change no output, one is argued and not
@@ -223,7 +222,7 @@ once on a deliberately broken input and failed there.
 | hand-off views: LEF layers, arcs of every port, clock-to-output within the insertion delay and slower at slow, port budgets through the views in a chip-style wrapper in both modes | `make views-check` | pass on run 33, worst port slack 1.947 ns setup (slow) and 0.147 ns hold (fast); ECO revision 1.940 ns and 0.147 ns, metal-only ECO 1 1.946 ns and 0.147 ns | `make views-check-test`: the slow and fast Liberty swapped |
 | row decision deadline | assertion in rtl/row_decoder.sv, in every bench run | holds in every run | a tightened limit on the unit bench |
 | three surviving mutants change no output | `make mutant-proofs` | 3 of 3 pass | `make mutant-proofs-test`: three broken variants, each a counterexample |
-| closure page from sign-off reports | `make closure-page` | written from run 34 (two release runs' and two record runs' reports) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check, a metal-only ECO's report without its count of resized cells |
+| closure page from sign-off reports | `make closure-page` | written from run 34 (the release runs' reports, ECO 1's record run) | `tests/closure_page_test.sh`: a missing figure, a missing log, an unreadable item, a missing check, a metal-only ECO's report without its count of resized cells |
 
 `make own-checks` runs the four-state run, the scan shift, the clock report, the leaf count and
 the view check on the final database, and keeps their logs in build/flow/reports/own. The utilization of any database is reported by `make utilization UTIL_DB=...`.
@@ -360,7 +359,7 @@ The LEFs and every figure are unchanged; only the order of groups in the four Li
 moved. To rebuild release 1.0.1, check out its commit and run `make signoff` with an empty build
 folder.
 
-## Release 1.1, signed off
+## Release 1.1
 
 Release 1.1 gives the base spare cells, so that a later functional change can be made in the
 metal and via layers alone, shows on them that ECO 1 can be made that way, and mends the register
@@ -388,26 +387,24 @@ port's reset crossings. The function and every target of the specification are t
   (design review RR-3 and RR-4). `scripts/powerup.sh` runs 400 power-ups from random starts in
   CI.
 
-Release 1.1 is signed off: all four configurations give SIGNOFF PASS on run 33's databases, with
-the sources, views, ECO scripts and patches of commit 2f89721 and this layout's rows of
-runs/signoff.csv. The base and the metal-only ECO 1 also pass `signoff run --release`. The ECO
-revision's `--release` run was started in run 34 and had not ended when this section was written:
-its four gate-level row_pattern copies held all four of its workers, so its mutants waited behind
-them. Release 1.1 is declared, with its commit, once that run passes; until then release 1.0.1
-stays the release to use. The databases are those of run 33, built from an empty build folder
-on a new machine (`make gds`, then `make eco1 eco2` and `make eco1-metal`). The input stamps of
-every stage in that build folder carry the sha256 of the committed file for all 110 sources that
-they list.
+Release 1.1 is the commit that declares it in this section: the sources, views, ECO scripts and
+patches of commit 2f89721, on which its release runs started, with this layout's rows of
+runs/signoff.csv, the closure pages, this README and the run record (runs/34_release_1_1.rst). It
+supersedes release 1.0.1. All four configurations give SIGNOFF PASS on run 33's databases, and the
+three hand-off revisions pass `signoff run --release`. The databases are those of run 33, built
+from an empty build folder on a new machine (`make gds`, then `make eco1 eco2` and `make
+eco1-metal`). The input stamps of every stage in that build folder carry the sha256 of the
+committed file for all 110 sources that they list.
 
 | revision | final database | sign-off runs on it |
 |---|---|---|
 | base, whydah_ecc | run 33, `build/flow/6_final.odb` | `--record`: SIGNOFF PASS, 30 passed (run 33); `--release`: SIGNOFF PASS, 31 passed (run 34) |
 | ECO 1, whydah_ecc_eco1 (not handed off) | run 33, `build/flow/eco1/6_final.odb` | `--record`: SIGNOFF PASS, 30 passed (run 34) |
-| ECO revision, whydah_ecc_eco | run 33, `build/flow/eco2/6_final.odb` | `--record`: SIGNOFF PASS, 31 passed (run 34); `--release`: started in run 34, not ended |
+| ECO revision, whydah_ecc_eco | run 33, `build/flow/eco2/6_final.odb` | `--record`: SIGNOFF PASS, 31 passed (run 34); `--release`: SIGNOFF PASS, 32 passed (run 34) |
 | metal-only ECO 1, whydah_ecc_eco1_metal | run 33, `build/flow/eco1_metal/6_final.odb` | `--record`: SIGNOFF PASS, 31 passed (run 33); `--release`: SIGNOFF PASS, 32 passed (run 34) |
 
-Each release run that ended compared its figures with this layout's rows of runs/signoff.csv,
-which the `--record` runs wrote, and every figure was equal. The release runs leave the kit's extra DRC rules out at this size; the
+Each release run compared its figures with this layout's rows of runs/signoff.csv, which the
+`--record` runs wrote, and every figure was equal. The release runs leave the kit's extra DRC rules out at this size; the
 record runs ran them (862 rules, 0 markers on every revision). Density was not checked. The
 targets table above gives every revision's figures, and doc/closure.rst their margins.
 
